@@ -1,0 +1,437 @@
+Tabora-RCB interface
+====================
+
+Tabora-RCB has an input stream from the beam combiner, an output stream to
+the demapper and a register port for the context table. The streams run on
+``clk`` and the register port on ``cfg_clk``. The function behind these ports
+is given in the Tabora-RCB specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1228.8 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - input beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - north
+     - two REs, 16-bit I/Q
+   * - ``s_axis_tuser``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - beat attributes
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - last beat of an OFDM symbol over all contexts
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - demapper ready
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - south
+     - two combined REs, 32-bit I/Q
+   * - ``m_axis_tuser``
+     - out
+     - 32
+     - ``clk``
+     - south
+     - beat attributes
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - last beat of one context's symbol
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register-port clock, 200 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register-port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - west
+     - request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - west
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - west
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - west
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - west
+     - acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - west
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``, ``cfg_clk``
+     - west
+     - scan shift enable; low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``cfg_clk``
+     - west
+     - scan chain inputs; chain 7 is on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``cfg_clk``
+     - west
+     - scan chain outputs
+
+Input stream
+------------
+
+A beat transfers on a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The combiner keeps ``tdata``, ``tuser`` and
+``tlast`` stable and ``tvalid`` high until the transfer. ``s_axis_tready`` may
+fall in any cycle: when the skid buffer is full, when admission inserts a
+bubble, while output credits are exhausted, during the estimate hold and
+during a core reset.
+
+.. list-table:: ``s_axis_tdata``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - lane 0 I (subcarrier ``sc``)
+   * - 31:16
+     - lane 0 Q
+   * - 47:32
+     - lane 1 I (subcarrier ``sc + 1``)
+   * - 63:48
+     - lane 1 Q
+
+.. list-table:: ``s_axis_tuser``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 4:0
+     - ``context``
+     - user context
+   * - 8:5
+     - ``symbol``
+     - OFDM symbol in the slot, 0 to 13
+   * - 20:9
+     - ``subcarrier``
+     - lane 0 subcarrier ``sc``, even, carrier numbering
+   * - 21
+     - ``dmrs``
+     - the beat carries DMRS REs
+   * - 22
+     - ``first``
+     - first repetition of the transport block
+   * - 23
+     - ``last``
+     - last repetition of the transport block
+   * - 31:24
+     -
+     - ignored, sent as zero
+
+``s_axis_tlast`` marks the last beat of an OFDM symbol over all contexts.
+After a symbol that carried any DMRS beat, ``s_axis_tready`` stays low for at
+most 64 cycles, counted from the edge that accepts the ``tlast`` beat to the
+first edge at which ``s_axis_tready`` is high again. The combiner holds the
+next symbol for 64 cycles after each DMRS symbol.
+
+Users that share one PRB and are sent pair by pair must have accumulator
+bases whose residues modulo 4 rotate in the order the combiner sends them
+(see Admission in the specification). Other orders stay correct but may
+bring bubbles.
+
+Output stream
+-------------
+
+A beat leaves on a rising edge where ``m_axis_tvalid`` and ``m_axis_tready``
+are both high. Once ``m_axis_tvalid`` is high, it and the beat stay unchanged
+until the transfer. Beats leave in the order their last-repetition input
+beats were accepted. ``m_axis_tready`` may be low for any time without loss.
+
+.. list-table:: ``m_axis_tdata``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - lane 0 I
+   * - 63:32
+     - lane 0 Q
+   * - 95:64
+     - lane 1 I
+   * - 127:96
+     - lane 1 Q
+
+.. list-table:: ``m_axis_tuser``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - ``context``
+   * - 8:5
+     - ``symbol``
+   * - 20:9
+     - ``subcarrier`` (lane 0, carrier numbering, as received)
+   * - 31:21
+     - zero
+
+``m_axis_tlast`` is high on the beat whose pair index is ``width - 1``, so it
+marks the last beat of one context's symbol whatever other contexts send.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge on ``cfg_clk``:
+
+#. With ``cfg_req`` and ``cfg_ack`` low, the master drives ``cfg_we``,
+   ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``.
+#. It holds them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
+   while ``cfg_ack`` is high.
+#. The master drops ``cfg_req``.
+#. ``cfg_ack`` falls once the core side has finished the handshake. A new
+   request starts only after that.
+
+``cfg_ack`` rises within 12 ``cfg_clk`` cycles of ``cfg_req`` when the core
+is out of reset. The access is performed in the core domain in one
+``clk`` cycle, so a read returns the table as it stood at that cycle.
+
+Register map
+------------
+
+Addresses are word addresses. Context ``c`` (``c < CONTEXTS``) occupies
+addresses ``4c`` to ``4c + 3``. Unused bits and unmapped addresses read as
+zero, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Field
+     - Access
+     - Reset
+   * - ``4c + 0``
+     - ``CTX_ACC``
+     - 9:0
+     - ``acc_base``, first accumulator pair address
+     - read/write
+     - 0
+   * -
+     -
+     - 26:16
+     - ``width``, pairs per symbol, 1 to 1024
+     - read/write
+     - 0
+   * - ``4c + 1``
+     - ``CTX_REF``
+     - 7:0
+     - ``ref_base``, first reference word
+     - read/write
+     - 0
+   * -
+     -
+     - 27:16
+     - ``first_sc``, first subcarrier, even
+     - read/write
+     - 0
+   * - ``4c + 2``
+     - ``CTX_CTRL``
+     - 3:0
+     - ``dmrs1``, first DMRS symbol
+     - read/write
+     - 0
+   * -
+     -
+     - 7:4
+     - ``dmrs2``, additional DMRS symbol, above ``dmrs1``
+     - read/write
+     - 0
+   * -
+     -
+     - 10:8
+     - ``gain``, loop gain shift ``k``
+     - read/write
+     - 0
+   * -
+     -
+     - 31
+     - ``enable``
+     - read/write
+     - 0
+   * - ``4c + 3``
+     -
+     -
+     - reserved
+     -
+     - 0
+   * - ``0x800``
+     - ``INFO``
+     - 5:0
+     - ``CONTEXTS``
+     - read only
+     - ``CONTEXTS``
+   * - ``0x801``
+     - ``STATUS``
+     - 0
+     - ``dropped``: a beat for a disabled context was dropped
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 1
+     - ``range``: a beat outside its context's allocation was dropped
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 2
+     - ``config``: a write to an enabled context was ignored
+     - read, write 1 to clear
+     - 0
+   * - ``0x802``
+     - ``DROP_COUNT``
+     - 15:0
+     - beats dropped, saturating at 65535
+     - read, any write clears
+     - 0
+
+Context configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+A context is configured only while it is disabled. Its fields take effect
+together, when ``CTX_CTRL`` is written with ``enable`` set. While a context is
+enabled:
+
+- a write to its ``CTX_ACC`` or ``CTX_REF`` is ignored and sets ``config``;
+- a write to its ``CTX_CTRL`` with ``enable`` set is ignored and sets
+  ``config``;
+- a write to its ``CTX_CTRL`` with ``enable`` clear writes all its fields and
+  disables it.
+
+Beats for a disabled context are dropped, set ``dropped`` and count in
+``DROP_COUNT``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a table write while its context streams
+     - a context streams only while enabled, so the write is ignored and sets
+       ``config``, except a ``CTX_CTRL`` write that disables it. Beats of that
+       context accepted after the disabling write's core cycle are dropped;
+       beats accepted before it complete with the old fields
+   * - a ``CTX_CTRL`` write that enables a context while beats for it arrive
+     - beats accepted before the write's core cycle are dropped as disabled,
+       later ones are processed
+   * - a register access during a core reset
+     - it waits and completes after the core reset; a write performed before
+       the reset is cleared by it
+   * - a register access during a register-port reset
+     - the handshake is abandoned; a write in flight may or may not take
+       effect, and the next request is taken once the core side is idle
+   * - a stream beat in the first cycle after a core reset ends
+     - not accepted: ``s_axis_tready`` is low in the first cycle after
+       ``rst_n`` rises and rises within four cycles
+   * - a register request in the first cycle after a register-port reset ends
+     - taken once the core side's acknowledge is low; it completes normally
+   * - two hits on one accumulator within the write-back distance
+     - outside the specification (overlapping areas); the later sum may or
+       may not include the earlier beat
+   * - a beat for a disabled context
+     - dropped, ``dropped`` set, counted
+   * - a beat whose subcarrier lies outside its context's allocation
+     - dropped, ``range`` set, counted
+   * - a beat dropped while the counter is at 65535
+     - the counter stays at 65535
+   * - a ``STATUS`` clear in the cycle a new error occurs
+     - the new error wins and its bit stays set
+   * - a ``DROP_COUNT`` write in the cycle a beat is dropped
+     - the counter becomes 1 if a beat is dropped in that cycle, else 0
+   * - ``m_axis_tready`` low for any time
+     - no beat is lost; ``s_axis_tready`` falls once output credits run out

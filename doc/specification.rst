@@ -1,0 +1,555 @@
+Tabora-RCB specification
+========================
+
+Tabora-RCB combines the repetitions of coverage-enhanced PUSCH users in the
+uplink baseband of a massive-MIMO radio unit. Beam-combined resource elements
+(REs) of up to ``CONTEXTS`` users arrive interleaved, two per beat, on an
+AXI4-Stream from the beam combiner. For each repetition after the first we
+correlate the user's two DMRS symbols against the first repetition's DMRS,
+turn the correlations into a phase and a frequency drift, derotate the data
+with that phase ramp and add it into one accumulator per RE. The last
+repetition streams the combined REs out to the demapper.
+
+The block is hardened as one flat ASAP7 level, ``tabora_rcb``, clocked at
+1228.8 MHz (ten times the 122.88 Msps sample clock). It takes one beat of two
+REs every cycle, 2.46 G RE/s, against 1.47 G RE/s for 16 full-carrier layers.
+The baseband places four copies, one per 100 MHz carrier.
+
+The ports, the stream formats and the register map are given in the interface
+description (Tabora-RCB interface). This document gives the function, the
+number formats bit by bit, the units and their pipelines, the floorplan and
+the clocking. The Python model follows it bit for bit.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``CONTEXTS``
+     - 16 to 32 (32 planned)
+     - user contexts, each with a table entry, a ramp entry, a correlation
+       entry and a tracking-state word
+   * - accumulators
+     - 2,048 of 32-bit I/Q
+     - 1,024 pair addresses, each holding one RE of lane 0 and one of lane 1
+   * - reference store
+     - 256 pairs (512 subcarriers)
+     - first-repetition DMRS REs, both lanes of a pair in one word
+   * - write-back distance ``D``
+     - 5 cycles
+     - from an accumulator's read at its bank to its write
+   * - estimate hold
+     - at most 64 cycles
+     - from the last beat of a DMRS symbol to ``s_axis_tready`` high
+
+Operation
+---------
+
+Traffic
+~~~~~~~
+
+A user (context) repeats its transport block over 2 to 32 slots. Each
+repetition has 14 symbols, numbered 0 to 13. Two of them carry DMRS: the first
+DMRS symbol ``dmrs1`` and the additional one ``dmrs2``, with
+``dmrs1 < dmrs2``, both set in the context table. The other twelve are data
+symbols. The beam combiner has removed the pilot sequence, so a DMRS RE is
+the channel seen by that subcarrier.
+
+Within one OFDM symbol the combiner sends the beats of every active context,
+in any interleaving, and marks the symbol's last beat with ``s_axis_tlast``.
+Both REs of a beat belong to one context and to adjacent subcarriers: lane 0
+holds the even subcarrier ``sc`` and lane 1 holds ``sc + 1``. A context's
+beats in a symbol are either all DMRS or all data. Each beat's TUSER carries
+the context, the symbol, the lane 0 subcarrier and the DMRS, first-repetition
+and last-repetition flags.
+
+Each context covers ``width`` pairs starting at subcarrier ``first_sc`` of the
+carrier (``first_sc`` even, carrier numbering 0 to 3275). A beat's pair index
+is ``x = (sc - first_sc) / 2``. A beat with ``sc < first_sc`` or
+``x >= width`` is out of range. It is dropped, and the RANGE status bit is set.
+A beat whose context is disabled, or not below ``CONTEXTS``, is dropped, and
+the DROPPED status bit is set. Both kinds count in the drop counter.
+
+Repetitions
+~~~~~~~~~~~
+
+The first repetition is the reference frame:
+
+- its ``dmrs1`` beats are written into the reference store as received;
+- its ``dmrs2`` beats are correlated against the reference store, which gives
+  its own drift ``d1``;
+- its data symbols are written with phase 0 and drift 0 in every symbol.
+
+A later repetition ``r``:
+
+- correlates its ``dmrs1`` beats against the reference store, which gives its
+  phase ``p``;
+- correlates its ``dmrs2`` beats, which gives the drift measured in this
+  repetition and updates the tracked drift ``f``;
+- derotates data symbol ``s`` by ``p + (f - d1) * (s - s1)`` and adds it into
+  the accumulators, with ``s1 = dmrs1``. Data symbols between the two DMRS
+  symbols use ``f`` as it stood before this repetition's update.
+
+Every repetition thus lands in the first repetition's frame. On the last
+repetition each sum is sent out instead of being written back. A repetition
+that is both first and last sends the derotated product (phase 0) directly.
+
+After every symbol that carried a DMRS beat of any context,
+``s_axis_tready`` falls and the estimator updates each context that received
+DMRS in that symbol. The combiner holds the next symbol for 64 cycles, so the
+estimator must finish within that time.
+
+Number formats
+--------------
+
+Notation
+~~~~~~~~
+
+All values are two's complement unless marked unsigned.
+
+- ``wrap_n(v)`` is ``v`` reduced modulo ``2^n`` into ``[-2^(n-1), 2^(n-1))``.
+- ``rnd(v, m)`` is ``floor((v + 2^(m-1)) / 2^m)`` for ``m > 0`` (round half
+  up, an arithmetic shift after adding half), and ``v`` for ``m = 0``.
+- ``sat_n(v)`` clamps ``v`` to ``[-2^(n-1), 2^(n-1) - 1]``.
+- ``v >>> i`` is ``floor(v / 2^i)``.
+- An angle is a 16-bit binary angle: ``2^16`` units are one turn, and the
+  same bits read as signed or unsigned give the same angle.
+
+REs
+~~~
+
+An input RE is 16-bit I and Q. Lane 0 is ``tdata[15:0]`` (I) and
+``tdata[31:16]`` (Q), lane 1 is ``tdata[47:32]`` and ``tdata[63:48]``.
+
+Complex multiply
+~~~~~~~~~~~~~~~~
+
+Both lanes use the same multiplier form. For an RE ``(a, b)`` and operand
+``(c, s)``, all four 16-bit:
+
+- ``yI = rnd(a*c + b*s, 13)``
+- ``yQ = rnd(b*c - a*s, 13)``
+
+Both results fit in 20 bits, since ``|a*c + b*s| <= 2^31``. On data beats
+``(c, s)`` is ``(cos, sin)`` of the phasor, so ``y = x * exp(-j*phi)``. On
+DMRS beats it is the reference RE ``(ref I, ref Q)`` of the same lane and
+pair, so ``y = x * conj(ref)``. Each output component is one partial-product
+array with the rounding constant ``2^12`` as an extra row and a single
+carry-propagate adder, after "My 31% Speed-up By Hand-Tweaking DW Arithmetic"
+(ESNUG 393, item 11).
+
+Correlation
+~~~~~~~~~~~
+
+For a correlated DMRS beat of context ``c`` the two lanes' products are
+summed (21 bits) and accumulated into the context's correlation entry, I and
+Q apart, at 28 bits with saturation:
+
+- ``C_I[c] = sat_28(C_I[c] + y0I + y1I)``, likewise ``C_Q``.
+
+The sum of 512 full-scale products needs 29 bits, hence the saturation. The
+accumulate is one cycle, because DMRS beats of one context can arrive
+back-to-back. The estimator reads an entry and clears it in the same cycle.
+
+Phasor
+~~~~~~
+
+Each context has a ramp entry: phase ``p`` (16-bit angle), drift difference
+``delta`` (23-bit, in units of ``2^-7`` angle units) and first DMRS symbol
+``s1`` (4 bits). For data symbol ``s``:
+
+#. ``n = s - s1``, signed, -15 to 15.
+#. ``phi = wrap_16(p + rnd(delta * n, 7))``.
+#. ``k12 = ((phi + 8) >>> 4) mod 4096``, the top 12 bits of the rounded
+   phase, unsigned.
+#. ``q = k12[11:10]``, ``k = k12[9:0]``.
+#. From the quarter-wave table ``S[i] = floor(32767 * sin(2*pi*i/4096) + 0.5)``
+   for ``i = 0..1023``, with ``S[1024] = 32767``: ``sn = S[k]``,
+   ``cs = S[1024 - k]``.
+#. By quadrant: ``q = 0`` gives ``(cos, sin) = (cs, sn)``, ``q = 1`` gives
+   ``(-sn, cs)``, ``q = 2`` gives ``(-cs, -sn)`` and ``q = 3`` gives
+   ``(sn, -cs)``.
+
+Sine and cosine are thus Q1.15 from a 12-bit phase, with +1 represented as
+32767. Phase 0 gives ``(32767, 0)``.
+
+Accumulation
+~~~~~~~~~~~~
+
+Accumulators are 32-bit I and Q. The 20-bit products are sign-extended.
+Sums wrap modulo ``2^32``, which never happens in use, since 32 repetitions
+of 20-bit products need 25 bits.
+
+================  ======================================  ====================
+Flags             Accumulator                             Output
+================  ======================================  ====================
+first, not last   ``A = y``                               none
+neither           ``A = A + y``                           none
+last, not first   unchanged                               ``A + y``
+first and last    unchanged                               ``y``
+================  ======================================  ====================
+
+Angle
+~~~~~
+
+The estimator turns a correlation ``(X, Y)`` (28 bits each) into a 16-bit
+angle ``A``:
+
+#. If ``X = 0`` and ``Y = 0``, ``A = 0``.
+#. Normalize. ``t = (X xor sign(X)) or (Y xor sign(Y))`` over bits 26 to 0,
+   where ``sign`` repeats bit 27. The shift ``m`` is the count of leading
+   zeros of ``t`` over those 27 bits (27 when ``t = 0``). Then
+   ``x0 = (X * 2^m) >>> 10`` and ``y0 = (Y * 2^m) >>> 10``, 18 bits each.
+#. Half plane. If ``x0 < 0``: ``x = -x0``, ``y = -y0``, ``z = 2^17``.
+   Otherwise ``x = x0``, ``y = y0``, ``z = 0``.
+#. Sixteen CORDIC vectoring iterations, ``i = 0..15``, with ``x`` and ``y``
+   at 21 bits and ``z`` an 18-bit unsigned angle (``2^18`` per turn):
+
+   - if ``y >= 0``: ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+     ``z' = z + T[i]``;
+   - else: ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+     ``z' = z - T[i]``;
+
+   with ``T[i] = floor(2^18 * atan(2^-i) / (2*pi) + 0.5)``, so ``T[0] = 32768``.
+#. ``A = ((z + 2) >>> 2) mod 2^16``.
+
+A zero correlation gives angle 0 by rule 1, so a context with no usable DMRS
+energy gets phase 0.
+
+Drift loop
+~~~~~~~~~~
+
+The tracking state of a context is ``f`` and ``d1``, each 23 bits in units of
+``2^-7`` angle units per symbol, stored as one 46-bit word (``f`` in bits 22
+to 0, ``d1`` in bits 45 to 23). The symbol distance is
+``dist = dmrs2 - dmrs1`` (1 to 13) and ``R[dist] = floor(2^16 / dist + 0.5)``
+(17 bits unsigned, ``R[1] = 65536``). The loop gain is ``2^-k`` with ``k``
+from the context table (0 to 7). ``A`` is the angle of the context's
+correlation, read as signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DMRS symbol
+     - Ramp entry written
+     - Tracking state
+   * - first repetition, ``dmrs1``
+     - ``p = 0``, ``delta = 0``, ``s1 = dmrs1``
+     - not read, not written
+   * - first repetition, ``dmrs2``
+     - unchanged
+     - ``d1 = wrap_23(rnd(wrap_23(A * 2^7) * R[dist], 16))``; ``f = d1``
+   * - later repetition, ``dmrs1``
+     - ``p = A``, ``delta = wrap_23(f - d1)``, ``s1 = dmrs1``
+     - read, not written
+   * - later repetition, ``dmrs2``
+     - ``p`` and ``s1`` unchanged, ``delta = wrap_23(f' - d1)``
+     - read; ``f' = wrap_23(f + rnd(q, k))``, ``d1`` unchanged
+
+For a later repetition's ``dmrs2`` the loop error is formed in angle units and
+wrapped before the division, so that a drift near half a turn between the
+DMRS symbols is not folded:
+
+- ``g = wrap_23((A - p) * 2^7 - f * dist)``
+- ``q = wrap_23(rnd(g * R[dist], 16))``
+- ``f' = wrap_23(f + rnd(q, k))``
+
+Take DMRS at symbols 0 and 11 and ``k = 1``. The first repetition advances
+178 degrees between them, so ``d1`` is 16.18 degrees per symbol. The second
+advances 182 degrees, which reads as -178. The error is then
+``-178 - 178 = -356``, which wraps to +4 degrees, and ``f`` moves to
+16.36 degrees per symbol, as it should. Averaging the wrapped angle
+differences instead would give ``f = 0`` and derotate symbol 13 about
+215 degrees off.
+
+The first repetition initializes the state without reading the macro, so a
+context never reads a previous user's state.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tabora_rcb``
+     - top: the units, the reference store ``u_ref``, reset synchronizers
+   * - ``rcb_in``
+     - input register, skid buffer, TUSER decode, context table lookup, range
+       and enable checks, accumulator and reference addresses, bank admission
+       and output credits, ``s_axis_tready``, DMRS hold
+   * - ``rcb_ctx_table``
+     - context table in core flops, written and read through the register
+       port, status and drop counter
+   * - ``rcb_phasor``
+     - ramp entries in flops, phase per beat, quarter-wave sine/cosine table
+   * - ``rcb_cmul``
+     - both lanes' complex multipliers, operand select, rounding to 20 bits
+   * - ``rcb_corr``
+     - lane sum, correlation register file (``CONTEXTS`` x 2 x 28 bits),
+       saturating single-cycle accumulate, DMRS-seen flags, read-and-clear
+       port for the estimator
+   * - ``rcb_drift``
+     - sweep, angle, drift loop, tracking state in the register file macro
+       ``u_state``, ramp entry writes
+   * - ``rcb_acc`` (``u_acc0``, ``u_acc1``)
+     - one lane's four banks ``u_bank0`` to ``u_bank3``, bank-side
+       registers, write-back buffers with forwarding, 32-bit adders
+   * - ``rcb_out``
+     - output buffer with credit return to ``rcb_in``, register slice to
+       ``m_axis``
+   * - ``rcb_regport``
+     - ``cfg_clk`` side of the register port and the four-phase handshake
+       into the core domain
+   * - ``rcb_sram_256x64``, ``rcb_rf_32x46``, ``rcb_icg``, ``rcb_sync``,
+       ``rcb_reset_sync``
+     - wrappers of the SRAM, the register file macro, the clock gate, the
+       two-flop synchronizer and the reset synchronizer
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Use
+   * - ``u_acc0.u_bank0..3``, ``u_acc1.u_bank0..3``
+     - ``fakeram_256x64``
+     - accumulators: lane L, bank B holds pair addresses ``a`` with
+       ``a[1:0] = B`` at word ``a[9:2]``; I in bits 31 to 0, Q in 63 to 32
+   * - ``u_ref``
+     - ``fakeram_256x64``
+     - reference store: word ``w`` holds lane 0 (bits 31 to 0) and lane 1
+       (bits 63 to 32) of one pair, each RE with I in its low half
+   * - ``u_drift.u_state``
+     - ``fakeregfile_32x46``
+     - tracking state ``f`` and ``d1`` per context; one read and one write
+       port, both on ``clk``
+
+Each ``fakeram_256x64`` is single-ported with a 218 ps read and 50 ps of setup
+and hold on every input, from a typical-only timing view, which sign-off
+derates by 10%. Each macro sits behind its wrapper. The project has its own
+simulation models of both masters, with exactly the layout's pins: a write
+replaces the word, a read returns it one cycle later, and the read data holds
+while the macro is idle or writing.
+
+Addresses
+~~~~~~~~~
+
+For a beat of context ``c`` with symbol ``s`` and pair index ``x``:
+
+- data symbol ordinal ``j = s - [s > dmrs1] - [s > dmrs2]`` (0 to 11 for
+  the twelve data symbols);
+- accumulator pair address ``a = (acc_base + j * width + x) mod 1024``;
+- reference word ``w = (ref_base + x) mod 256``.
+
+A context's accumulator area is thus ``12 * width`` pairs from ``acc_base``,
+and its reference area ``width`` words from ``ref_base``. Areas of different
+contexts must not overlap. The block does not check this.
+
+Banks and write-back
+~~~~~~~~~~~~~~~~~~~~
+
+Both lanes use the same pair address, so the two ``rcb_acc`` units work in
+lockstep. Each bank makes one access per cycle. A data beat reads its bank
+when it arrives there (unless it is a first repetition) and writes the new
+sum ``D = 5`` cycles later (unless it is a last repetition). ``D`` is not a
+multiple of 4, so a context's consecutive pairs never meet their own
+write-back in one bank.
+
+A write whose bank is being read that cycle waits in that bank's two-entry
+buffer. Reads have priority. A buffered write drains in the first cycle its
+bank is free, oldest first, and a new write behind a non-empty buffer joins
+the buffer. A read of an address that a buffered write holds returns the
+buffered data (the newest entry for that address).
+
+Two beats that hit one accumulator less than ``D + 1`` cycles apart at the
+bank are outside this specification (they only arise with overlapping
+areas). The later one then reads a value that may or may not include the
+earlier one's sum.
+
+Admission
+~~~~~~~~~
+
+``rcb_in`` issues beats from its skid buffer through an admission stage. It
+keeps an exact copy of every bank buffer's occupancy, computed from the beats
+it has issued and shifted to the time each read reaches its bank. It inserts
+a bubble rather than issue a beat whose read would overflow a buffer. A bubble
+stalls the skid buffer, and ``s_axis_tready`` follows the skid buffer's free
+space, so no write is ever lost under any traffic.
+
+Users sent PRB by PRB need nothing more. Users that share one PRB (MU-MIMO
+layers) and are sent pair by pair would all read one bank in a row if their
+bases were equal modulo 4. Such users must get accumulator bases whose
+residues modulo 4 rotate (0, 1, 2, 3, 0, ...) in the order the combiner sends
+them. The model's bank analysis (``model/bank_analysis.py``) runs both orders,
+every base alignment and ``D`` from 3 to 10 (not multiples of 4) and prints
+the largest number of writes waiting in one bank. With the rule, at most one
+write waits.
+
+The output buffer returns one credit to ``rcb_in`` for every beat that leaves
+on ``m_axis``. ``rcb_in`` issues a last-repetition beat only while it holds a
+credit, so ``m_axis_tready`` low never loses data. The buffer is deep enough
+that credits never stall a sustained stream while ``m_axis_tready`` is high.
+
+Estimator schedule
+~~~~~~~~~~~~~~~~~~
+
+Each DMRS beat sets its context's DMRS-seen flag and records whether it was a
+first repetition and whether its symbol is ``dmrs1``. When the beat that
+carries ``s_axis_tlast`` is accepted in a symbol that carried any DMRS,
+``s_axis_tready`` falls in the next cycle. The pipeline drains into the
+correlation register file, and the estimator then sweeps the contexts one per
+cycle, in order 0 to ``CONTEXTS - 1``. Only flagged contexts are updated, as
+the drift loop table says, and their flags are cleared. ``s_axis_tready``
+rises once the last context's ramp entry and state word are written.
+
+The budget, in cycles, from the accepted ``tlast`` beat to the first cycle with
+``s_axis_tready`` high:
+
+==========================================================  ======
+Step                                                         Cycles
+==========================================================  ======
+drain: DMRS path from acceptance to the accumulate           12 at most
+sweep, one context per cycle                                 32
+estimator pipeline                                           15 at most
+``s_axis_tready`` register                                   1
+total                                                        60
+==========================================================  ======
+
+The DMRS path is capped at 12 stages and the estimator at 15. The testbench
+measures the hold with all 32 contexts flagged and the last DMRS beat on the
+highest context, and prints the largest value as ``estimate_latency_cycles``.
+
+Pipelines
+~~~~~~~~~
+
+The depths below are those of the RTL. A beat moves one stage per cycle and
+never overtakes another, so output beats leave in the order their inputs
+were accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage group
+     - Cycles
+     - Work
+   * - input
+     - 3 to 4
+     - input register, skid buffer, context table read, range check, address
+       generation, admission
+   * - operand
+     - 3 to 4
+     - reference read on DMRS beats, or phase and sine/cosine on data beats
+   * - multiply
+     - 3
+     - partial products, compression, rounding
+   * - correlate
+     - 2
+     - lane sum register, then the single-cycle accumulate
+   * - accumulate
+     - 4 to 6
+     - transfer to the lane's wing, bank read, add, write back or send to
+       ``rcb_out``
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain. Other flops that need a reset take the
+synchronized reset synchronously. Datapath flops have no reset.
+``s_axis_tready``, ``m_axis_tvalid`` and both sides' acknowledges are each a
+register ANDed with the domain's synchronized reset, so each falls as soon as
+its reset is asserted and no port accepts a transfer in the first cycle of a
+reset.
+
+Core reset (``rst_n``) alone:
+
+- every context becomes disabled and every table field, ramp entry flag,
+  DMRS-seen flag, status bit and the drop counter clears;
+- beats in flight are lost, ``m_axis_tvalid`` falls, and the output buffer
+  empties;
+- ``s_axis_tready`` is low in the first cycle after ``rst_n`` rises and
+  rises within four cycles;
+- the memories keep their contents, which have no meaning once the table is
+  cleared;
+- a register request waits, and completes once the core domain is out of
+  reset. A write whose request the core domain had already performed before
+  the reset is cleared by the reset; one performed after it takes effect.
+
+Register-port reset (``cfg_rst_n``) alone:
+
+- ``cfg_ack`` falls and the register port's side of the handshake returns to
+  idle; it takes a new request only once the core side's acknowledge has
+  fallen;
+- the streams and the table are unaffected, except that a write in flight
+  may or may not take effect.
+
+Clocks and test
+---------------
+
+``clk`` (813.8 ps) runs the whole datapath. ``cfg_clk`` (200 MHz,
+asynchronous to ``clk``) runs only ``rcb_regport``. Only the register-port
+handshake crosses between them: the request and the acknowledge each pass a
+two-flop synchronizer, and address, write data, write enable and read data
+are held stable while the handshake qualifies them.
+
+Clock gates (``rcb_icg``, with their test enable on ``scan_en``) gate the
+context table rows, the ramp entries, the correlation entries and idle
+pipeline stages.
+
+Full scan uses eight chains. Chains 0 to 6 hold the core domain and chain 7
+the ``cfg_clk`` domain, so no chain mixes clocks and none ends on a
+synchronizer's first stage. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. Scan
+shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. The scan ports
+exist in the RTL, where ``scan_out`` is tied low.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip between the beam combiner (north) and the
+demapper (south), sized from the first synthesis at 54% utilization of the
+core. With about 50,000 cells (7,500 um2 with scan) and 6,422 um2 of macros
+the core is near 320 x 80 um.
+
+- Lane 0's four banks sit in a row along the south edge at the west end,
+  pins facing east toward the centre (MY). Lane 1's banks mirror them at the
+  east end (R0). A 6 to 8 um channel in front of each bank takes its pins and
+  hold buffers.
+- Each wing's band above its banks holds that lane's bank-side registers,
+  write-back buffers and adders. Read data is registered next to the bank,
+  and write data and address are launched from registers next to it, so the
+  90 um run to the far bank is a full cycle.
+- The centre holds the input stage under the north pins, the context table,
+  the phasor generator and multipliers, the reference macro, the correlation
+  register file and the estimator with its register file macro. The
+  accumulate loop, the reference macro's read data and both lanes' products
+  meet there.
+- The output buffer sits above the south pins in the centre. The register
+  port and the clock and reset entry sit at the west edge.
+- Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
+  pins are on M9. Macros have M5 straps over their M4 supply pins.
+
+Timing budget
+-------------
+
+At 813.8 ps, setup uncertainty (3%) takes 24.4 ps and 5% OCV about 35 ps of a
+full path. A macro read costs 218 ps, 240 ps derated. Stream inputs arrive
+370 ps after the clock and outputs must be valid 325 ps before it, so both
+are registered at the pins. The register port has 2.5 ns each way and the
+scan ports 3 ns each way in ``shift``.
+
+Power
+-----
+
+Macros count 5 mW each (256x64) and 1 mW (32x46), 46 mW in all. Static IR
+drop stays within 3% per rail at the workload's power. Flops and clock
+buffers are LVT or RVT, and SLVT cells stay under 35% of the cells.
