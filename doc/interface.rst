@@ -215,9 +215,10 @@ most 64 cycles, counted from the edge that accepts the ``tlast`` beat to the
 first edge at which ``s_axis_tready`` is high again. The combiner holds the
 next symbol for 64 cycles after each DMRS symbol.
 
-Users that share one PRB and are sent pair by pair must have accumulator
-bases whose residues modulo 4 rotate in the order the combiner sends them
-(see Admission in the specification). Other orders stay correct but may
+Users that share one PRB and are sent pair by pair, and runs of users
+narrower than a few pairs, must have accumulator bases whose residues modulo
+4 continue the bank rotation in the order the combiner sends them (see
+Admission in the specification). Other orders stay correct but may
 bring bubbles.
 
 Output stream
@@ -280,8 +281,9 @@ Register map
 ------------
 
 Addresses are word addresses. Context ``c`` (``c < CONTEXTS``) occupies
-addresses ``4c`` to ``4c + 3``. Unused bits and unmapped addresses read as
-zero, and writes to them are ignored.
+addresses ``4c`` to ``4c + 3``. Unused bits, the reserved word, unmapped
+addresses and contexts from ``CONTEXTS`` up read as zero, and writes to them
+and to ``INFO`` are ignored and set no status.
 
 .. list-table::
    :header-rows: 1

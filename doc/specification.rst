@@ -56,7 +56,8 @@ A user (context) repeats its transport block over 2 to 32 slots. Each
 repetition has 14 symbols, numbered 0 to 13. Two of them carry DMRS: the first
 DMRS symbol ``dmrs1`` and the additional one ``dmrs2``, with
 ``dmrs1 < dmrs2``, both set in the context table. The other twelve are data
-symbols. The beam combiner has removed the pilot sequence, so a DMRS RE is
+symbols. A repetition begins with its ``dmrs1`` symbol, so a context sends no
+data symbol below ``dmrs1``; such beats are outside this specification. The beam combiner has removed the pilot sequence, so a DMRS RE is
 the channel seen by that subcarrier.
 
 Within one OFDM symbol the combiner sends the beats of every active context,
@@ -69,7 +70,9 @@ and last-repetition flags.
 
 Each context covers ``width`` pairs starting at subcarrier ``first_sc`` of the
 carrier (``first_sc`` even, carrier numbering 0 to 3275). A beat's pair index
-is ``x = (sc - first_sc) / 2``. A beat with ``sc < first_sc`` or
+is ``x = (sc - first_sc) >>> 1``. A DMRS beat whose symbol is not ``dmrs1`` is
+taken as ``dmrs2``. The table must hold ``dmrs1 < dmrs2``; a ``dmrs2`` update
+with any other setting is outside this specification. A beat with ``sc < first_sc`` or
 ``x >= width`` is out of range. It is dropped, and the RANGE status bit is set.
 A beat whose context is disabled, or not below ``CONTEXTS``, is dropped, and
 the DROPPED status bit is set. Both kinds count in the drop counter.
@@ -351,7 +354,10 @@ For a beat of context ``c`` with symbol ``s`` and pair index ``x``:
 - reference word ``w = (ref_base + x) mod 256``.
 
 A context's accumulator area is thus ``12 * width`` pairs from ``acc_base``,
-and its reference area ``width`` words from ``ref_base``. Areas of different
+and its reference area ``width`` words from ``ref_base``. The 1,024 pairs
+therefore hold at most 85 pairs of allocation (170 subcarriers) over all
+contexts streaming at once, for example 32 users of two or three pairs or 14
+users of one PRB. Areas of different
 contexts must not overlap. The block does not check this.
 
 Banks and write-back
@@ -385,14 +391,20 @@ a bubble rather than issue a beat whose read would overflow a buffer. A bubble
 stalls the skid buffer, and ``s_axis_tready`` follows the skid buffer's free
 space, so no write is ever lost under any traffic.
 
-Users sent PRB by PRB need nothing more. Users that share one PRB (MU-MIMO
-layers) and are sent pair by pair would all read one bank in a row if their
-bases were equal modulo 4. Such users must get accumulator bases whose
-residues modulo 4 rotate (0, 1, 2, 3, 0, ...) in the order the combiner sends
-them. The model's bank analysis (``model/bank_analysis.py``) runs both orders,
-every base alignment and ``D`` from 3 to 10 (not multiples of 4) and prints
-the largest number of writes waiting in one bank. With the rule, at most one
-write waits.
+Traffic runs at full rate when consecutive beats' pair addresses rotate
+through the four banks. Within one user sent PRB by PRB they do by
+construction. Users that share one PRB (MU-MIMO layers) and are sent pair by
+pair would all read one bank in a row if their bases were equal modulo 4, and
+so would a run of users narrower than a few pairs sent one after another.
+Such users must get accumulator bases whose residues modulo 4 continue the
+rotation (0, 1, 2, 3, 0, ...) in the order the combiner sends them: each
+user's base is one more, modulo 4, than the pair address of the beat sent
+before its first beat. The model's bank analysis runs both orders, every base alignment and ``D``
+from 3 to 10 (not multiples of 4) and prints the largest number of writes
+waiting in one bank. With the rule, at most one write waits and the stream
+runs at 2 RE per cycle at every ``D``. Fourteen users of one PRB with equal
+residues at ``D = 5`` leave nine writes waiting and run at 1.17 RE per cycle
+without admission's bubbles breaking anything.
 
 The output buffer returns one credit to ``rcb_in`` for every beat that leaves
 on ``m_axis``. ``rcb_in`` issues a last-repetition beat only while it holds a
@@ -403,7 +415,8 @@ Estimator schedule
 ~~~~~~~~~~~~~~~~~~
 
 Each DMRS beat sets its context's DMRS-seen flag and records whether it was a
-first repetition and whether its symbol is ``dmrs1``. When the beat that
+first repetition and whether its symbol is ``dmrs1`` (the last DMRS beat of
+the context in the symbol decides both). When the beat that
 carries ``s_axis_tlast`` is accepted in a symbol that carried any DMRS,
 ``s_axis_tready`` falls in the next cycle. The pipeline drains into the
 correlation register file, and the estimator then sweeps the contexts one per

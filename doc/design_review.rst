@@ -1,0 +1,120 @@
+Tabora-RCB design review
+========================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. The table keeps each fault that held,
+with the fix that went into the specification and the test or run that
+covers it. A second set of cases (R2) came from a later reading of the plan.
+Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Two repetitions, DMRS at symbols 0 and 10, 300 Hz residual offset.
+       The first repetition's symbols 1 to 9 were written with drift 0 and
+       11 to 13 with its own drift, so at symbol 9 the two copies differed by
+       0.60 rad (2.0 rad at 1 kHz).
+     - high
+     - The first repetition is the reference frame: phase 0 and drift 0 in
+       every symbol. Its own drift ``d1`` is kept, later repetitions are
+       derotated by ``p + (f - d1)(s - s1)`` and ``f`` starts at ``d1``.
+     - case ``dr1_frame`` in run ``review``
+   * - DR-2
+     - Context 3 with DMRS at 0 and 10, context 7 at 7 and 11. The sweep
+       after symbol 7 read context 3's empty correlation and overwrote its
+       phase with the angle of (0, 0). A first repetition read tracking
+       state that nobody had written.
+     - high
+     - A DMRS-seen flag per context; only flagged contexts are updated. The
+       table holds both DMRS symbol numbers, the first repetition
+       initializes its state without reading the macro, and the angle of a
+       zero correlation is 0.
+     - case ``dr2_flags`` in run ``review``
+   * - DR-3
+     - 14 users of one PRB, 72 pairs each, bases 0, 72, 144 (all 0 modulo
+       4), sent pair by pair. Fourteen reads in a row hit one bank, writes
+       piled up, and a full flag from the wing reached ``s_axis_tready`` 10
+       to 12 cycles late, so writes were lost.
+     - high
+     - Admission in ``rcb_in`` with an exact copy of the buffers' occupancy
+       behind a skid buffer, so no write is lost in any order. ``D = 5``, not
+       a multiple of 4. Bases of users sent pair by pair rotate modulo 4.
+     - case ``dr3_bubbles`` in run ``bubbles``; the model's bank analysis
+   * - DR-4
+     - ``rst_n`` falls 200 ps after an edge with ``s_axis_tvalid`` and
+       ``s_axis_tready`` high. At the next edge the combiner retires the
+       beat while the block's input register is reset, so the beat is lost.
+       ``m_axis_tvalid`` and ``cfg_ack`` behave alike.
+     - high
+     - Each of these outputs is its register ANDed with the domain's
+       synchronized reset, which falls as soon as the reset is asserted.
+     - runs ``core_reset`` and ``cfg_reset``
+   * - DR-5
+     - Context 2 on its last repetition sends 6 beats, then contexts 9 and
+       12 on middle repetitions send 40, with ``s_axis_tlast`` on the last.
+       Context 2's last sum leaves with ``tlast`` low, and nothing later in
+       the symbol produces output.
+     - medium
+     - ``m_axis_tlast`` marks the last beat of one context's symbol, from the
+       allocation width in the context table.
+     - case ``dr5_tlast`` in run ``review``
+   * - DR-6
+     - Context 5's base moves from 0x100 to 0x180 between beats 10 and 11 of
+       a middle repetition, so later beats add into other contexts'
+       accumulators. A multi-word entry is used half old and half new.
+     - medium
+     - A context is configured only while disabled. Its fields take effect
+       together with the word that holds the enable bit. Writes to an
+       enabled context are ignored and flagged; beats for a disabled context
+       are dropped and counted.
+     - run ``table_write``; case ``regport``
+   * - DR-7
+     - By the plan's own stages the last DMRS beat reaches the register file
+       11 to 12 cycles after acceptance, and the estimator needs 15 stages:
+       12 + 32 + 15 + 1 = 60 cycles, not 54.
+     - medium
+     - Budget of 60 cycles with caps of 12 (DMRS path) and 15 (estimator),
+       and a bench case with all contexts flagged and the last DMRS beat on
+       the highest context.
+     - case ``workload`` in run ``workload`` (``estimate_latency_cycles``)
+   * - DR-8
+     - 14 users, 84 beats a symbol and two 54-cycle holds a slot give 2,352
+       REs in 1,284 cycles, 1.83 RE per cycle over elapsed time.
+     - medium
+     - ``re_per_cycle`` counts REs accepted per cycle with
+       ``s_axis_tvalid`` high. The bench's combiner holds the next symbol 64
+       cycles after each DMRS symbol, and the hold is reported on its own.
+     - run ``workload`` (``re_per_cycle``)
+   * - R2-1
+     - DMRS at 0 and 11, loop gain shift 1. The first repetition advances
+       178 degrees between its DMRS symbols (``d1`` = 16.18 degrees per
+       symbol), the second 182, read as -178. Averaging wrapped drifts gives
+       ``f = 0`` and derotates symbol 13 about 215 degrees off.
+     - high
+     - The loop error is the angle difference minus ``f`` times the symbol
+       distance, wrapped to one turn, then divided by the distance.
+     - case ``wrap`` in run ``wrap``; the model's own tests
+   * - R2-2
+     - A user on subcarriers 1200 to 1223 with accumulator base 0. Base plus
+       subcarrier / 2 gives pair 600, which belongs to another context, and
+       ``m_axis_tlast`` never comes.
+     - high
+     - Each context has its first subcarrier. Addresses and
+       ``m_axis_tlast`` use the pair index from it, and ``m_axis_tuser``
+       keeps the carrier's numbering.
+     - case ``carrier`` in run ``wrap``
+   * - R2-3
+     - If the DMRS path needed 13 stages and the estimator 23, the hold
+       would be 68 cycles, and two contexts per cycle would need two reads
+       and two writes of the single-ported state macro per cycle.
+     - medium
+     - To be settled by the measured depths (see the specification's
+       Pipelines section) and ``estimate_latency_cycles``.
+     - run ``workload``
