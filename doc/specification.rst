@@ -163,7 +163,8 @@ Phasor
 
 Each context has a ramp entry: phase ``p`` (16-bit angle), drift difference
 ``delta`` (23-bit, in units of ``2^-7`` angle units) and first DMRS symbol
-``s1`` (4 bits). For data symbol ``s``:
+``s1`` (4 bits). A first repetition's data beats take ``phi = 0`` whatever
+the entry holds. For a later repetition's data symbol ``s``:
 
 #. ``n = s - s1``, signed, -15 to 15.
 #. ``phi = wrap_16(p + rnd(delta * n, 7))``.
@@ -485,8 +486,10 @@ reset.
 
 Core reset (``rst_n``) alone:
 
-- every context becomes disabled and every table field, ramp entry flag,
-  DMRS-seen flag, status bit and the drop counter clears;
+- every context becomes disabled and every table field, DMRS-seen flag,
+  status bit and the drop counter clears; ramp entries, correlation sums and
+  the tracking state are not reset, since each first repetition writes them
+  before use;
 - beats in flight are lost, ``m_axis_tvalid`` falls, and the output buffer
   empties;
 - ``s_axis_tready`` is low in the first cycle after ``rst_n`` rises and

@@ -290,12 +290,14 @@ class RcbModel:
     def data_beat(self, context, entry, symbol, subcarrier, pair, tdata, first, last):
         address = accumulator_address(entry, symbol, pair)
 
-        # The ramp entry is taken as it stands. Symbols ahead of dmrs1 therefore get the previous repetition's
-        # ramp, and on a first repetition whatever the context held before.
-        ramp = self.ramp[context]
-        if ramp is None:
-            raise UndefinedState(f"context {context} has a data beat before its ramp entry is written")
-        cos, sin = phasor(ramp.phase, ramp.delta, ramp.first_symbol, symbol)
+        # A first repetition is the reference frame, so it is derotated by phase 0 whatever its ramp entry holds.
+        if first:
+            cos, sin = phasor(0, 0, 0, symbol)
+        else:
+            ramp = self.ramp[context]
+            if ramp is None:
+                raise UndefinedState(f"context {context} has a data beat before its ramp entry is written")
+            cos, sin = phasor(ramp.phase, ramp.delta, ramp.first_symbol, symbol)
         products = [cmul(a, b, cos, sin) for a, b in split_lanes(tdata)]
 
         if first and last:
