@@ -1,0 +1,53 @@
+# DESIGN
+set design tabora_rcb
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(PNR_DIR)
+set report_dir $::env(REPORT_DIR)
+set constraints $::env(SDC)
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 4.0                ;# width over height
+set core_size {}                   ;# {width height} in um once the outline is frozen; empty sizes it from the netlist
+set die_margin 2.16
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# MACROS
+set bank_master fakeram_256x64
+set state_master fakeregfile_32x46
+set macro_halo 2.0
+set pin_channel 8.0                ;# from a bank's pin edge to the next bank
+set centre_gap 32.0                ;# between the pin edges of the reference and state macros
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 4.0
+
+# POWER GRID
+set grid_rail_width 0.018
+set grid_straps {
+  M5 {width 0.12  spacing 0.072 pitch 10.8 offset 2.0}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+  M7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+  M8 {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+  M9 {width 1.6   spacing 1.6   pitch 21.6 offset 6.0}
+}
+set grid_pin_layer M9
+# The macro grid's halo is kept inside the row cut, so that the rails next to a macro still meet
+# the core straps.
+set macro_grid_halo 1.0
+set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set grid_cut_pitch {M6 0.078 M8 0.114}
+
+# PLACEMENT
+# Repair keeps flops and clock gates off SLVT and uses no cell without a scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF*_SL SDF*_SL ICG*_SL DFFHQx4* DFFLQx4* DHL* DLL*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.65
+
+# SCAN
+set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}

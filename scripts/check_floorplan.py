@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+([^\s{;#]+|\{[^}]*\})", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "blockages": 0, "soft_blockages": 0, "rows": [], "power_pins": []}
+    with open(path) as handle:
+        text = handle.read()
+    layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        layout["rows"].append((x, y, x + count_x * step_x, y))
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in components.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        name = name.replace("\\", "")
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        layout["components"][name] = {
+            "master": master,
+            "place": (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None,
+            "halo": "+ HALO" in rest,
+        }
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in pins.group(1).split(";") if pins else []:
+        match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        box = None
+        if layer and place:
+            x, y = int(place.group(1)), int(place.group(2))
+            lx, ly, ux, uy = (int(value) for value in layer.groups()[1:])
+            box = (x + lx, y + ly, x + ux, y + uy)
+        pin = {"layer": layer.group(1) if layer else None, "place": box, "use": use.group(1) if use else "SIGNAL"}
+        if pin["use"] in ("POWER", "GROUND"):
+            layout["power_pins"].append(pin)
+        else:
+            layout["pins"][name] = pin
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for entry in blockages.group(1).split(";"):
+            if "PLACEMENT" in entry:
+                layout["blockages"] += 1
+                if "+ SOFT" in entry:
+                    layout["soft_blockages"] += 1
+    return layout
+
+
+def edge_of(box, die, reach):
+    x0, y0, x1, y1 = die
+    centre_x = (box[0] + box[2]) / 2
+    centre_y = (box[1] + box[3]) / 2
+    gaps = {"north": y1 - centre_y, "south": centre_y - y0, "west": centre_x - x0, "east": x1 - centre_x}
+    side = min(gaps, key=gaps.get)
+    return side if gaps[side] <= reach else "inside"
+
+
+def expected_edge(name):
+    if name.startswith("s_axis_"):
+        return "north"
+    if name.startswith("m_axis_"):
+        return "south"
+    return "west"
+
+
+def layer_index(name):
+    return int(name.lstrip("M"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed layout")
+    parser.add_argument("--def", dest="placed", required=True, help="placed layout")
+    parser.add_argument("--floorplan-def", required=True, help="layout after the scan swap, before any repair")
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    settings = read_settings(args.settings)
+    lefs = os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+    sizes = read_lef_sizes(lefs)
+
+    # UTILIZATION
+    floorplan = read_def(args.floorplan_def)
+    dbu = floorplan["dbu"]
+    margin = float(settings["die_margin"]) * dbu
+    x0, y0, x1, y1 = floorplan["die"]
+    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin) / dbu / dbu
+    tap = settings["tap_cell"]
+    used = sum(sizes[part["master"]] for part in floorplan["components"].values() if part["master"] != tap)
+    target = float(settings["core_utilization"])
+    utilization = used / core_area
+    print(f"utilization {utilization:.3f} of a {core_area:.0f} um2 core (target {target:.2f})")
+    if abs(utilization - target) > 0.02:
+        faults.append(f"utilization {utilization:.3f} is not within 0.02 of {target:.2f}")
+    width, height = (x1 - x0 - 2 * margin) / dbu, (y1 - y0 - 2 * margin) / dbu
+    aspect = float(settings["core_aspect"])
+    if abs(width / height - aspect) > 0.1:
+        faults.append(f"core {width:.1f} x {height:.1f} um is not a {aspect:.0f}:1 strip")
+
+    layout = read_def(args.placed)
+    dbu = layout["dbu"]
+    die = layout["die"]
+    core_x0 = die[0] + margin
+    core_x1 = die[2] - margin
+    core_y0 = die[1] + margin
+    centre = (die[0] + die[2]) / 2
+
+    # MACROS
+    macros = {name: part for name, part in layout["components"].items() if part["master"] in (settings["bank_master"], settings["state_master"])}
+    if len(macros) != 10:
+        faults.append(f"{len(macros)} macros instead of 10")
+    for name, part in sorted(macros.items()):
+        if part["place"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        x, y, orient = part["place"]
+        orientation = ORIENTATION.get(orient, orient)
+        lane = re.match(r"u_acc(\d)\.u_bank\d\.u_mem$", name)
+        if lane:
+            want = "MY" if lane.group(1) == "0" else "R0"
+            side_ok = x < centre if lane.group(1) == "0" else x > centre
+            if not side_ok:
+                faults.append(f"{name} is on the wrong side of the centre")
+            if y != core_y0:
+                faults.append(f"{name} is not on the south edge of the core")
+        elif name == "u_ref.u_mem":
+            want = "MY"
+        elif name == "u_drift.u_state.u_mem":
+            want = "R0"
+        else:
+            faults.append(f"{name} is an unexpected macro")
+            continue
+        if orientation != want:
+            faults.append(f"{name} is {orientation}, not {want}")
+        if not part["halo"]:
+            faults.append(f"{name} has no halo")
+        print(f"macro {name} {orientation} at ({x / dbu:.2f}, {y / dbu:.2f})")
+
+    # KEEP-OUTS
+    channels = 8
+    if layout["soft_blockages"] < channels:
+        faults.append(f"{layout['soft_blockages']} soft blockages in the pin channels, expected {channels}")
+
+    # PINS
+    misplaced = []
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["place"] is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        side = edge_of(pin["place"], die, dbu)
+        if side != expected_edge(name):
+            misplaced.append(f"{name} on the {side} edge")
+        if pin["layer"] and layer_index(pin["layer"]) > 7:
+            misplaced.append(f"{name} on {pin['layer']}")
+    print(f"pins {len(layout['pins'])}, misplaced {len(misplaced)}")
+    faults.extend(misplaced)
+    if len(layout["pins"]) != 362:
+        faults.append(f"{len(layout['pins'])} signal pins instead of 362")
+
+    # LAYERS
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        if layer_index(high) > 7 or layer_index(low) < 1:
+            faults.append(f"{key} {settings[key]} reaches beyond M1 to M7")
+    supply_layers = {pin["layer"] for pin in layout["power_pins"]}
+    if supply_layers != {settings["grid_pin_layer"]} or settings["grid_pin_layer"] != "M9":
+        faults.append(f"supply pins on {sorted(supply_layers)}, not on M9")
+
+    # SCAN
+    plain = [name for name, part in layout["components"].items() if re.match(r"DFF[HL]QN", part["master"])]
+    scan = [name for name, part in layout["components"].items() if part["master"].startswith("SDF")]
+    print(f"scan flops {len(scan)}, plain flops {len(plain)}")
+    if plain or not scan:
+        faults.append(f"{len(plain)} flops were not swapped for scan flops")
+    print("note: scan chains are not stitched at this stage and were not checked")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("floorplan check " + ("failed" if faults else "passed"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
