@@ -3,7 +3,6 @@ module rcb_cmul (
   input  logic        clk,
 
   // OPERANDS
-  input  logic        in_valid,
   input  logic        in_reference,
   input  logic [63:0] in_re,
   input  logic [15:0] phasor_cos,
@@ -11,7 +10,6 @@ module rcb_cmul (
   input  logic [63:0] ref_data,
 
   // PRODUCTS THREE CYCLES LATER
-  output logic        out_valid,
   output logic [19:0] out_lane0_i,
   output logic [19:0] out_lane0_q,
   output logic [19:0] out_lane1_i,
@@ -33,16 +31,6 @@ module rcb_cmul (
     carry = {(x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]), 1'b0};
     return {carry, sum};
   endfunction
-
-  // VALID
-  logic valid_1;
-  logic valid_2;
-
-  always_ff @(posedge clk) begin
-    valid_1 <= in_valid;
-    valid_2 <= valid_1;
-    out_valid <= valid_2;
-  end
 
   // LANES
   logic [19:0] product [2][2];
