@@ -268,7 +268,8 @@ The register port is a four-phase request/acknowledge on ``cfg_clk``:
 #. With ``cfg_req`` and ``cfg_ack`` low, the master drives ``cfg_we``,
    ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``.
 #. It holds them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
-   while ``cfg_ack`` is high.
+   while ``cfg_ack`` is high. After a write it shows the value the address
+   held before the write.
 #. The master drops ``cfg_req``.
 #. ``cfg_ack`` falls once the core side has finished the handshake. A new
    request starts only after that.
@@ -412,8 +413,9 @@ Where requests meet
      - beats accepted before the write's core cycle are dropped as disabled,
        later ones are processed
    * - a register access during a core reset
-     - it waits and completes after the core reset; a write performed before
-       the reset is cleared by it
+     - it waits and completes after the core reset. An access that the core
+       had performed before the reset, but not yet acknowledged, is
+       performed again after it, so a write always takes effect
    * - a register access during a register-port reset
      - the handshake is abandoned; a write in flight may or may not take
        effect, and the next request is taken once the core side is idle

@@ -428,26 +428,29 @@ rises once the last context's ramp entry and state word are written.
 The budget, in cycles, from the accepted ``tlast`` beat to the first cycle with
 ``s_axis_tready`` high:
 
-==========================================================  ======
-Step                                                         Cycles
-==========================================================  ======
-drain: DMRS path from acceptance to the accumulate           12 at most
-sweep, one context per cycle                                 32
-estimator pipeline                                           15 at most
-``s_axis_tready`` register                                   1
-total                                                        60
-==========================================================  ======
+==========================================================  ======  ======
+Step                                                         Cap     RTL
+==========================================================  ======  ======
+drain: DMRS path from acceptance to the accumulate           12      12
+sweep, one context per cycle                                 32      32
+estimator pipeline                                           15      14
+``s_axis_tready`` register                                   1       1
+total                                                        60      59
+==========================================================  ======  ======
 
-The DMRS path is capped at 12 stages and the estimator at 15. The testbench
+The DMRS path is capped at 12 stages and the estimator at 15, so one context
+per cycle suffices and the single read and write port of the state macro are
+enough. The testbench
 measures the hold with all 32 contexts flagged and the last DMRS beat on the
 highest context, and prints the largest value as ``estimate_latency_cycles``.
 
 Pipelines
 ~~~~~~~~~
 
-The depths below are those of the RTL. A beat moves one stage per cycle and
-never overtakes another, so output beats leave in the order their inputs
-were accepted.
+A beat moves one stage per cycle after issue and never overtakes another, so
+output beats leave in the order their inputs were accepted. Every accepted
+beat passes the skid buffer and takes an issue slot, a dropped one with its
+valid low, so a dropped ``tlast`` beat still ends its symbol.
 
 .. list-table::
    :header-rows: 1
@@ -456,22 +459,41 @@ were accepted.
      - Cycles
      - Work
    * - input
-     - 3 to 4
-     - input register, skid buffer, context table read, range check, address
-       generation, admission
+     - 3
+     - pin register; table lookup, range and enable checks and the two
+       address terms (``acc_base + x`` and ``j * width``); skid buffer head,
+       address sum and admission into the issue register
    * - operand
-     - 3 to 4
-     - reference read on DMRS beats, or phase and sine/cosine on data beats
+     - 4
+     - reference read on DMRS beats, or ramp read, phase, sine/cosine table
+       and quadrant on data beats
    * - multiply
      - 3
-     - partial products, compression, rounding
+     - Booth partial products, compression with the rounding row, final adder
    * - correlate
      - 2
      - lane sum register, then the single-cycle accumulate
    * - accumulate
-     - 4 to 6
-     - transfer to the lane's wing, bank read, add, write back or send to
-       ``rcb_out``
+     - 6
+     - transfer to the lane's wing, bank read, read data registered beside
+       the bank, 32-bit add, sum register; the write reaches the bank ``D``
+       cycles after the read
+   * - output
+     - 2
+     - output buffer of 20 beats and the register slice to ``m_axis``
+   * - estimator
+     - 14
+     - read and leading-zero count, normalize and half plane, seven stages
+       of two CORDIC iterations and one of one, angle and loop error,
+       ``g * R`` partial products, ``q`` and ``f - d1``, loop update and
+       write registers
+
+The DMRS path from acceptance to the accumulate is 3 + 9 = 12 cycles, and
+the estimator's first read comes 9 cycles after the ``tlast`` beat's issue.
+The hold is then 12 + 32 + 14 + 1 = 59 cycles by construction when nothing
+stalls the input. Each beat in flight needs an output credit for the 18
+cycles from issue until its credit returns, so 20 credits leave two for short
+drops of ``m_axis_tready``.
 
 Resets
 ------
@@ -497,8 +519,8 @@ Core reset (``rst_n``) alone:
 - the memories keep their contents, which have no meaning once the table is
   cleared;
 - a register request waits, and completes once the core domain is out of
-  reset. A write whose request the core domain had already performed before
-  the reset is cleared by the reset; one performed after it takes effect.
+  reset. One that the core had performed but not yet acknowledged is
+  performed again after the reset, so a write always takes effect.
 
 Register-port reset (``cfg_rst_n``) alone:
 
