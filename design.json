@@ -52,9 +52,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=bubbles",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regport",
+      "+test=errors",
+      "+test=review",
+      "+test=wrap_carrier",
+      "+test=saturation",
+      "+test=ctx_write"
     ]
   },
   "spec": "doc/specification.rst",
