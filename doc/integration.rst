@@ -71,6 +71,8 @@ Configuration rules
 - Users that share one PRB and are sent pair by pair need accumulator bases
   whose residues modulo 4 rotate in the order the combiner sends them.
   Other orders stay correct but cost throughput.
-- Contexts' accumulator and reference areas must not overlap.
+- Contexts' accumulator areas may overlap only as the specification's
+  Banks and write-back section allows: beats that hit one accumulator must
+  reach its bank at least six cycles apart.
 - The combiner must hold the next symbol for 64 cycles after each symbol
   that carries DMRS.

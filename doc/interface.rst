@@ -424,9 +424,12 @@ Where requests meet
        ``rst_n`` rises and rises within four cycles
    * - a register request in the first cycle after a register-port reset ends
      - taken once the core side's acknowledge is low; it completes normally
-   * - two hits on one accumulator within the write-back distance
-     - outside the specification (overlapping areas); the later sum may or
-       may not include the earlier beat
+   * - two hits on one accumulator (overlapping areas) six or more cycles
+       apart at its bank
+     - they add in order; a buffered write is forwarded to the later read
+   * - two hits on one accumulator fewer than six cycles apart at its bank
+     - outside the specification; the later sum may or may not include the
+       earlier beat
    * - a beat for a disabled context
      - dropped, ``dropped`` set, counted
    * - a beat whose subcarrier lies outside its context's allocation

@@ -154,7 +154,9 @@ Q apart, at 28 bits with saturation:
 
 - ``C_I[c] = sat_28(C_I[c] + y0I + y1I)``, likewise ``C_Q``.
 
-The sum of 512 full-scale products needs 29 bits, hence the saturation. The
+A context may be up to 1,024 pairs wide, its reference words wrapping
+modulo 256, so a DMRS symbol can bring 1,024 sums of up to ``2^19`` each and
+the accumulate must saturate. The
 accumulate is one cycle, because DMRS beats of one context can arrive
 back-to-back. The estimator reads an entry and clears it in the same cycle.
 
@@ -358,8 +360,8 @@ A context's accumulator area is thus ``12 * width`` pairs from ``acc_base``,
 and its reference area ``width`` words from ``ref_base``. The 1,024 pairs
 therefore hold at most 85 pairs of allocation (170 subcarriers) over all
 contexts streaming at once, for example 32 users of two or three pairs or 14
-users of one PRB. Areas of different
-contexts must not overlap. The block does not check this.
+users of one PRB. Areas may overlap under the rule given in Banks and
+write-back, and the block does not check them.
 
 Banks and write-back
 ~~~~~~~~~~~~~~~~~~~~
@@ -377,10 +379,12 @@ bank is free, oldest first, and a new write behind a non-empty buffer joins
 the buffer. A read of an address that a buffered write holds returns the
 buffered data (the newest entry for that address).
 
-Two beats that hit one accumulator less than ``D + 1`` cycles apart at the
-bank are outside this specification (they only arise with overlapping
-areas). The later one then reads a value that may or may not include the
-earlier one's sum.
+Contexts' areas may overlap, for example to add two contexts into one set
+of sums. Beats that hit one accumulator at least ``D + 1 = 6`` cycles apart
+at its bank add in order, since a read of a word whose write still waits in
+the buffer returns the buffered sum. Beats fewer than 6 cycles apart at the
+bank are outside this specification: the later one may or may not include
+the earlier one's sum.
 
 Admission
 ~~~~~~~~~
