@@ -1,4 +1,5 @@
 import argparse
+import collections
 import glob
 import itertools
 import os
@@ -55,6 +56,65 @@ def simulate(beats, distance, capacity=None):
         most = max(most, max(waiting))
         cycle += 1
     return most, issued, offered
+
+
+# A beat is (address, reads, writes) here, or None. Each bank keeps the words of its waiting writes, oldest
+# first. A read is matched against them in the cycle after it reaches the bank, as the bank-side registers
+# do, so a drain in that cycle hands the oldest word over from the command register.
+def forwarding(beats, distance=5, capacity=BUFFER_ENTRIES):
+    waiting = [[] for _ in range(BANKS)]
+    arrivals = {}
+    hits = {}
+    counts = collections.Counter()
+    closest = None
+    matching = None
+    cycle = 0
+    index = 0
+    while index < len(beats) or arrivals or matching:
+        arriving = arrivals.pop(cycle, [])
+        read_bank = None
+        if index < len(beats):
+            beat = beats[index]
+            if beat is None:
+                index += 1
+            else:
+                address, reads, writes = beat
+                bank = address % BANKS
+                arriving_here = sum(1 for word in arriving if word % BANKS == bank)
+                if reads and len(waiting[bank]) + arriving_here > capacity:
+                    counts["bubbles"] += 1
+                else:
+                    index += 1
+                    if reads or writes:
+                        if address in hits:
+                            gap = cycle - hits[address]
+                            closest = gap if closest is None else min(closest, gap)
+                        hits[address] = cycle
+                    if reads:
+                        read_bank = bank
+                    if writes:
+                        arrivals.setdefault(cycle + distance, []).append(address)
+
+        drains = [bank != read_bank and bool(waiting[bank]) for bank in range(BANKS)]
+        if matching is not None:
+            bank, address = matching
+            words = waiting[bank]
+            if len(words) > 1 and words[1] == address:
+                counts["entry 0" if drains[bank] else "entry 1"] += 1
+            elif words and words[0] == address:
+                counts["command" if drains[bank] else "entry 0"] += 1
+        matching = (read_bank, beats[index - 1][0]) if read_bank is not None else None
+
+        for bank in range(BANKS):
+            joins = bank == read_bank or bool(waiting[bank])
+            if drains[bank]:
+                waiting[bank].pop(0)
+            for word in arriving:
+                if word % BANKS == bank and joins:
+                    waiting[bank].append(word)
+            counts["waiting"] = max(counts["waiting"], len(waiting[bank]))
+        cycle += 1
+    return counts, closest
 
 
 def measure(traffic, distance):
@@ -116,7 +176,7 @@ def prb_runs():
 
 # CASE FILES
 
-def case_traffic(path):
+def case_traffic(path, addresses=False):
     model = None
     beats = []
     dmrs_in_symbol = False
@@ -139,7 +199,8 @@ def case_traffic(path):
             elif kind == "G":
                 beats.extend([None] * int(fields[1], 16))
             elif kind == "B":
-                beats.append(bank_access(model, int(fields[1], 16)))
+                address, reads, writes = data_access(model, int(fields[1], 16))
+                beats.append((address if addresses else address % BANKS, reads, writes))
                 dmrs_in_symbol |= bool(int(fields[1], 16) >> 21 & 1)
                 if fields[3] == "1":
                     if dmrs_in_symbol:
@@ -148,7 +209,7 @@ def case_traffic(path):
     return beats
 
 
-def bank_access(model, tuser):
+def data_access(model, tuser):
     context = tuser & 0x1F
     symbol = (tuser >> 5) & 0xF
     subcarrier = (tuser >> 9) & 0xFFF
@@ -159,8 +220,7 @@ def bank_access(model, tuser):
     pair = (subcarrier - entry.first_sc) >> 1
     if subcarrier < entry.first_sc or pair >= entry.width:
         return (0, False, False)
-    address = accumulator_address(entry, symbol, pair)
-    return (address % BANKS, not first, not last)
+    return (accumulator_address(entry, symbol, pair), not first, not last)
 
 
 # REPORT
@@ -202,6 +262,16 @@ def main():
             most, rate = measure(traffic, 5)
             name = os.path.splitext(os.path.basename(path))[0]
             print(f"{name:14s}{most:10d}{rate:12.3f}")
+
+        print()
+        print("Reads served from the write-back buffer at D = 5, by the register that holds the word, and the")
+        print("closest two beats on one accumulator in issue cycles")
+        print(f"{'case':14s}{'command':>10s}{'entry 0':>10s}{'entry 1':>10s}{'closest':>10s}")
+        for path in paths:
+            counts, closest = forwarding(case_traffic(path, addresses=True))
+            name = os.path.splitext(os.path.basename(path))[0]
+            print(f"{name:14s}" + "".join(f"{counts[kind]:10d}" for kind in ("command", "entry 0", "entry 1"))
+                  + f"{closest if closest is not None else '-':>10}")
 
     if failed:
         print()

@@ -637,26 +637,57 @@ def case_carrier(contexts):
     return case
 
 
+# The reference is (-32768, 0) in every word, so each lane of a correlated beat adds -4 times its input.
+class SaturatingUser(User):
+    def __init__(self, rng, context, first_sc, width, dmrs1, dmrs2, repetitions, plan, **options):
+        super().__init__(rng, context, first_sc, width, dmrs1, dmrs2, repetitions, **options)
+        self.plan = plan
+
+    def element(self, repetition, symbol, pair, lane):
+        if not self.is_dmrs(symbol):
+            return super().element(repetition, symbol, pair, lane)
+        # The last 256 pairs write the reference words, which wrap over the earlier pairs' words.
+        if repetition == 0 and symbol == self.dmrs1:
+            if pair < self.width - 256:
+                return quantize(self.channel[pair][lane])
+            return (-32768, 0)
+        plan = self.plan[(repetition, symbol)]
+        return tuple(self.lane_value(*plan[part], pair) for part in range(2))
+
+    @staticmethod
+    def lane_value(direction, pushes, back, pair):
+        if pair < pushes:
+            return -32768 if direction > 0 else 32767
+        return direction * back
+
+    def data_pairs(self, symbol):
+        ordinal = symbol - int(symbol > self.dmrs1) - int(symbol > self.dmrs2)
+        first = self.width - 85 * (12 - ordinal)
+        return range(first, first + 85)
+
+
 def case_saturation(contexts):
     case = Case("saturation", contexts)
     rng = random.Random(1010)
 
-    # All 256 pairs at (-32768, -32768) take the correlation to 2^27, one above the 28-bit range.
-    wide = User(rng, 0, 0, 256, 0, 5, 3, gain=0, amplitude=8000, symbols=range(6))
-    corner = (-32768, -32768)
-    original_element = wide.element
-
-    def wide_element(repetition, symbol, pair, lane):
-        if wide.is_dmrs(symbol):
-            return corner
-        value = original_element(repetition, symbol, pair, lane)
-        if (pair + symbol) % 5 == 0:
-            return (-32768, value[1]) if lane else (value[0], -32768)
-        return value
-
-    wide.element = wide_element
+    # Each correlated DMRS symbol of 1,024 pairs pushes I and Q past one rail each, 2^18 a beat, then
+    # back by a smaller step, so the angle shows where each clamped. Data symbols use 85 pairs each, the
+    # most that 1,024 accumulators hold without overlap.
+    dmrs1, dmrs2 = 0, 7
+    plan = {
+        (0, dmrs2): ((1, 640, 25000), (-1, 600, 20000)),
+        (1, dmrs1): ((-1, 600, 22000), (1, 640, 26000)),
+        (1, dmrs2): ((1, 560, 30000), (1, 700, 15000)),
+        (2, dmrs1): ((-1, 700, 14000), (-1, 560, 31000)),
+        (2, dmrs2): ((1, 520, 32767), (-1, 516, 32767)),
+    }
+    wide = SaturatingUser(rng, 0, 0, 1024, dmrs1, dmrs2, 3, plan, gain=2, amplitude=3000)
     case.configure_user(wide, 0, 0)
-    run_users(case, [(prb_by_prb, [wide])], 3)
+    for slot in range(wide.repetitions):
+        case.note(f"slot {slot}")
+        for symbol in range(SYMBOLS):
+            pairs = range(wide.width) if wide.is_dmrs(symbol) else wide.data_pairs(symbol)
+            case.symbol([wide.beat(slot, symbol, pair) for pair in pairs])
     case.write(2, 0)
 
     # A strong user clips at the input, so -32768 meets every quadrant of the phasor.
@@ -664,6 +695,73 @@ def case_saturation(contexts):
                   offset=offset_per_symbol(700), offset_spread=offset_per_symbol(50))
     case.configure_user(strong, 0, 0)
     run_users(case, [(prb_by_prb, [strong])], 3)
+    case.finish()
+    return case
+
+
+def case_distances(contexts):
+    case = Case("distances", contexts)
+    rng = random.Random(1011)
+    width = 4
+
+    # Context c has DMRS distance c + 1. The second set of users moves every context to another loop gain
+    # and another first DMRS symbol.
+    for gain_step in (0, 3):
+        case.note(f"gains shifted by {gain_step}")
+        users = []
+        for context in range(13):
+            distance = context + 1
+            dmrs1 = (5 * context + 2 + gain_step) % (14 - distance)
+            hertz = rng.choice((-1, 1)) * rng.uniform(150, 800)
+            user = User(rng, context, 96 + 16 * context, width, dmrs1, dmrs1 + distance, 4,
+                        gain=(context + gain_step) % 8, amplitude=rng.uniform(3000, 6000), noise=rng.uniform(10, 40),
+                        offset=offset_per_symbol(hertz), offset_spread=offset_per_symbol(30))
+            case.configure_user(user, 12 * width * context, width * context)
+            users.append(user)
+        run_users(case, [(prb_by_prb, users)], 4)
+    case.finish()
+    return case
+
+
+def case_overlap(contexts):
+    case = Case("overlap", contexts)
+    rng = random.Random(1012)
+
+    # Ten layers of one PRB, sent pair by pair. The sum layers add into the areas of the source layers,
+    # six or more cycles after them, while the queue layers' reads of the same bank keep the source's
+    # write waiting in the buffer. The filler layers use the next two banks, where they neither delay
+    # those writes nor meet the backlog that the run leaves behind.
+    roles = ["source_a", "source_b", "filler_1", "filler_2", "filler_3", "queue_a", "queue_b", "sum_a", "sum_b",
+             "reader"]
+    # The sum layers stop a slot early, so their last repetition sends forwarded sums straight out.
+    repetitions = {"sum_a": 3, "sum_b": 3}
+    bases = {"source_a": 0, "source_b": 72, "queue_a": 144, "queue_b": 216, "reader": 288, "filler_1": 361,
+             "filler_2": 434, "filler_3": 506, "sum_a": 0, "sum_b": 72}
+    layers = {}
+    for context, role in enumerate(roles):
+        layers[role] = User(rng, context, 600, PRB_PAIRS, 0, 11, repetitions.get(role, 4), gain=context % 4,
+                            amplitude=rng.uniform(2500, 4000), offset=offset_per_symbol(rng.uniform(-300, 300)),
+                            offset_spread=offset_per_symbol(10))
+        case.configure_user(layers[role], bases[role], PRB_PAIRS * context)
+
+    # The order after the queue layers decides which register serves the sum layers' reads. In the last
+    # order the first source's write finds its bank idle and goes straight in, and the next two writes
+    # fill the buffer behind reads.
+    head = ["source_a", "source_b", "filler_1", "filler_2", "filler_3", "queue_a", "queue_b"]
+    orders = [
+        head + ["sum_a", "sum_b", "reader"],
+        head + ["sum_b", "sum_a", "reader"],
+        head + ["reader", "sum_b", "sum_a"],
+        head + ["reader", "sum_a", "sum_b"],
+        ["source_a", "source_b", "queue_a", "filler_1", "filler_2", "filler_3", "queue_b", "reader", "sum_a",
+         "sum_b"],
+    ]
+    for slot in range(4):
+        case.note(f"slot {slot}")
+        current = {layers[role]: slot for role in roles if slot < layers[role].repetitions}
+        for symbol in range(SYMBOLS):
+            order = [layers[role] for role in orders[symbol % len(orders)]]
+            case.symbol(pair_by_pair(order, current, symbol))
     case.finish()
     return case
 
@@ -679,6 +777,8 @@ CASES = {
     "wrap": case_wrap,
     "carrier": case_carrier,
     "saturation": case_saturation,
+    "distances": case_distances,
+    "overlap": case_overlap,
 }
 
 

@@ -5,6 +5,7 @@ module tabora_rcb_tb;
 
   // LIMITS
   localparam int HOLD_LIMIT = 64;            // estimate hold, tlast edge to s_axis_tready high
+  localparam int HOLD_UNSTALLED = 59;        // the same hold when nothing stalled the input
   localparam int RELEASE_LIMIT = 4;          // s_axis_tready high after rst_n rises
   localparam int ACK_LIMIT = 12;             // cfg_clk cycles from cfg_req to cfg_ack
   localparam int ACCESS_IDLE = 100;          // quiet clk cycles before a register access
@@ -119,6 +120,9 @@ module tabora_rcb_tb;
   int     hold_age = 0;
   int     hold_max = -1;
   int     holds_measured = 0;
+  int     stalls_before_hold = 0;            // stalled cycles since the last hold or reset
+  bit     hold_unstalled = 1'b0;
+  int     holds_exact = 0;
   int     quiet_cycles = 0;
   longint input_stalls = 0;
   longint output_stalls = 0;
@@ -373,6 +377,7 @@ module tabora_rcb_tb;
         symbol_dmrs = 1'b0;
         m_pending = 1'b0;
         release_edge = 0;
+        stalls_before_hold = 0;
       end else if (!rst_sampled) begin
         release_edge = 1;
         if (s_axis_tready !== 1'b0) fail("s_axis_tready high in the first cycle after core reset");
@@ -392,6 +397,7 @@ module tabora_rcb_tb;
         if (s_axis_tvalid) begin
           valid_cycles++;
           if (s_axis_tready !== 1'b1) input_stalls++;
+          if (s_axis_tready !== 1'b1 && !hold_active) stalls_before_hold++;
         end
         if (m_axis_tvalid === 1'b1 && !m_axis_tready) output_stalls++;
         if (hold_active) begin
@@ -409,7 +415,18 @@ module tabora_rcb_tb;
               if (hold_age > HOLD_LIMIT) begin
                 fail($sformatf("estimate hold of %0d cycles, above %0d", hold_age, HOLD_LIMIT));
               end
+
+              // A stall since the last hold can leave beats waiting ahead of the tlast beat. Without
+              // one the hold is the pipeline's own depth.
+              if (hold_unstalled) begin
+                holds_exact++;
+                if (hold_age != HOLD_UNSTALLED) begin
+                  fail($sformatf("estimate hold of %0d cycles with no input stall before it, expected %0d",
+                                 hold_age, HOLD_UNSTALLED));
+                end
+              end
             end
+            stalls_before_hold = 0;
           end
         end
         if (s_axis_tvalid && s_axis_tready === 1'b1) begin
@@ -420,6 +437,7 @@ module tabora_rcb_tb;
             if (symbol_dmrs) begin
               hold_active = 1'b1;
               hold_age = 0;
+              hold_unstalled = stalls_before_hold == 0;
             end
             symbol_dmrs = 1'b0;
           end
@@ -1289,9 +1307,9 @@ module tabora_rcb_tb;
         run_case("errors");
         drop_count_test();
       end
-      "review":       names = '{"dr1_frame", "dr2_flags", "dr5_tlast"};
+      "review":       names = '{"dr1_frame", "dr2_flags", "dr5_tlast", "overlap"};
       "wrap_carrier": names = '{"wrap", "carrier"};
-      "saturation":   run_case("saturation");
+      "saturation":   names = '{"saturation", "distances"};
       "ctx_write":    context_write_test("dr3_bubbles");
       default: begin
         if ($value$plusargs("case=%s", case_name)) begin
@@ -1317,6 +1335,9 @@ module tabora_rcb_tb;
     end
     if (holds_measured > 0) begin
       $display("FIGURE estimate_latency_cycles %0d", hold_max);
+      $display("%0d of %0d estimate holds had no input stall before them and took exactly %0d cycles", holds_exact,
+               holds_measured, HOLD_UNSTALLED);
+      if (holds_exact == 0) fail("no estimate hold without input stalls to check");
     end
     if (backpressure_hold_max >= 0) begin
       $display("estimate hold up to %0d cycles with the output stalled, not held to %0d", backpressure_hold_max, HOLD_LIMIT);
