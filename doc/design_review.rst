@@ -46,7 +46,8 @@ Bench runs are named by their ``+test`` value.
      - Admission in ``rcb_in`` with an exact copy of the buffers' occupancy
        behind a skid buffer, so no write is lost in any order. ``D = 5``, not
        a multiple of 4. Bases of users sent pair by pair rotate modulo 4.
-     - case ``dr3_bubbles`` in run ``bubbles``; the model's bank analysis
+     - case ``dr3_bubbles`` in run ``bubbles``; case ``overlap`` in run
+       ``review``; the model's bank analysis
    * - DR-4
      - ``rst_n`` falls 200 ps after an edge with ``s_axis_tvalid`` and
        ``s_axis_tready`` high. At the next edge the combiner retires the
@@ -74,7 +75,7 @@ Bench runs are named by their ``+test`` value.
        together with the word that holds the enable bit. Writes to an
        enabled context are ignored and flagged; beats for a disabled context
        are dropped and counted.
-     - run ``table_write``; case ``regport``
+     - run ``ctx_write``; case ``regport``
    * - DR-7
      - By the plan's own stages the last DMRS beat reaches the register file
        11 to 12 cycles after acceptance, and the estimator needs 15 stages:
@@ -100,7 +101,8 @@ Bench runs are named by their ``+test`` value.
      - high
      - The loop error is the angle difference minus ``f`` times the symbol
        distance, wrapped to one turn, then divided by the distance.
-     - case ``wrap`` in run ``wrap``; the model's own tests
+     - case ``wrap`` in run ``wrap_carrier``; case ``distances`` in run
+       ``saturation``; the model's own tests
    * - R2-2
      - A user on subcarriers 1200 to 1223 with accumulator base 0. Base plus
        subcarrier / 2 gives pair 600, which belongs to another context, and
@@ -109,12 +111,14 @@ Bench runs are named by their ``+test`` value.
      - Each context has its first subcarrier. Addresses and
        ``m_axis_tlast`` use the pair index from it, and ``m_axis_tuser``
        keeps the carrier's numbering.
-     - case ``carrier`` in run ``wrap``
+     - case ``carrier`` in run ``wrap_carrier``
    * - R2-3
      - If the DMRS path needed 13 stages and the estimator 23, the hold
        would be 68 cycles, and two contexts per cycle would need two reads
        and two writes of the single-ported state macro per cycle.
      - medium
-     - To be settled by the measured depths (see the specification's
-       Pipelines section) and ``estimate_latency_cycles``.
-     - run ``workload``
+     - None needed. The RTL's DMRS path is 12 stages and its estimator 14,
+       so one context per cycle gives a hold of 59 cycles and the fallback
+       was never built.
+     - run ``workload`` (``estimate_latency_cycles`` 59), and the exact
+       59-cycle check in every run without input stalls
