@@ -1,0 +1,119 @@
+Tabora-RCB verification
+=======================
+
+The block is verified against a bit-exact Python model of the specification
+(``model/rcb_model.py``). The model writes each case's stimulus and expected
+output into ``tests/cases/`` with ``model/gen_cases.py``, and the
+self-checking testbench ``tb/tabora_rcb_tb.sv`` replays them. The bench plays
+the beam combiner, the demapper and the register-port master, and compares
+every output beat and every register read with the model's.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it adds
+   * - ``workload``
+     - ``workload``
+     - sustained traffic of all contexts, users of 2 to 32 repetitions, PRB
+       by PRB and pair by pair; prints ``re_per_cycle`` and
+       ``estimate_latency_cycles``
+   * - ``backpressure``
+     - ``workload``
+     - long and single-cycle stalls of ``m_axis_tready``, DMRS beats in
+       reverse order
+   * - ``bubbles``
+     - ``dr3_bubbles``
+     - equal bank residues, admission bubbles, no combiner hold
+   * - ``core_reset``
+     - ``dr1_frame``
+     - ``rst_n`` alone in mid-traffic (one cycle and 20 cycles), a beat and a
+       register write in the first cycle after it
+   * - ``cfg_reset``
+     - ``dr2_flags``
+     - ``cfg_rst_n`` alone while idle, mid-request and while the
+       acknowledge falls, a request in the first cycle after it
+   * - ``regport``
+     - ``regport``
+     - every field, reserved words, the enabled-context rules, a sweep over
+       every context
+   * - ``errors``
+     - ``errors``
+     - dropped beats, range errors, ``DROP_COUNT`` saturation and clear
+   * - ``review``
+     - ``dr1_frame``, ``dr2_flags``, ``dr5_tlast``, ``overlap``
+     - the review cases, and overlapping areas served from the write-back
+       buffers
+   * - ``wrap_carrier``
+     - ``wrap``, ``carrier``
+     - drift near half a turn, carrier subcarrier numbering
+   * - ``saturation``
+     - ``saturation``, ``distances``
+     - the correlation clamped both ways in I and Q, every DMRS distance and
+       loop gain
+   * - ``ctx_write``
+     - ``dr3_bubbles``
+     - table writes while a context streams, disabling mid-symbol
+
+Every run also checks the AXI4-Stream rules on both streams, the
+register-port protocol, that no control output is unknown after reset, the
+reset rules of ``s_axis_tready`` and ``m_axis_tvalid``, and the estimate
+hold: at most 64 cycles, and exactly 59 where nothing stalled the input
+before it. A watchdog ends a run that stops making progress.
+
+Each check of the bench was seen to fail once on a deliberately wrong
+expected value (a data bit, a register value, a missing beat, a hold of
+60), and the model's own tests (``python3 -m pytest model``) were seen to
+fail on a rounding function that truncated.
+
+Results
+-------
+
+These figures come from the sign-off command's function checks on commit
+``549859c``.
+
+==========================  ========  ======
+Figure                      Result    Bar
+==========================  ========  ======
+lines covered               100 %     90 %
+branches covered            100 %     90 %
+mutants caught, all         26 of 30  26
+mutants caught, control     20 of 20  14
+``re_per_cycle``            2.000     2.0
+``estimate_latency_cycles``  59        64
+==========================  ========  ======
+
+The all-module mutant draw passes exactly at its bar. Its four survivors
+were each examined:
+
+- A sweep start that no longer clears the estimator's wait counter. The
+  counter is already zero whenever a sweep can start, because a second DMRS
+  symbol cannot end within the eight-cycle wait, so no input sequence shows
+  it.
+- The ramp entry not written at a first repetition's ``dmrs1``. Nothing
+  reads that entry: first-repetition data takes phase 0, and the next
+  repetition's ``dmrs1`` rewrites every field before its data.
+- One Booth digit of the estimator's ``g * R`` multiplier. It changes only
+  when bits 9 to 7 of ``R`` are 100, which happens for distance 14 alone,
+  and the table must hold ``dmrs1 < dmrs2``.
+- The data-symbol ordinal's comparison with ``dmrs1``. It differs only for
+  data symbols below ``dmrs1``, which the specification excludes.
+
+These are weaknesses of the draw rather than of the bench, but a new
+survivor would fail the bar, so they are kept listed here.
+
+Known limits
+------------
+
+- "Nothing stalls the input" is judged at the pins. An admission bubble in
+  the last beats before ``tlast`` is not visible there, so the exact 59-cycle
+  check could fail falsely on a future case with same-bank runs.
+- The six-cycle rule for overlapping areas holds at the bank, which the
+  bench cannot see. The ``overlap`` case relies on the model's bank analysis
+  for its spacing, and bubbles only widen it.
+- ``DROP_COUNT`` saturation is reached only in the ``errors`` run's extra
+  traffic, not in a model case.
