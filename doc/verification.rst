@@ -76,16 +76,16 @@ Results
 These figures come from the sign-off command's function checks on commit
 ``549859c``.
 
-==========================  ========  ======
-Figure                      Result    Bar
-==========================  ========  ======
-lines covered               100 %     90 %
-branches covered            100 %     90 %
-mutants caught, all         26 of 30  26
-mutants caught, control     20 of 20  14
-``re_per_cycle``            2.000     2.0
-``estimate_latency_cycles``  59        64
-==========================  ========  ======
+=============================  ========  ======
+Figure                         Result    Bar
+=============================  ========  ======
+lines covered                  100 %     90 %
+branches covered               100 %     90 %
+mutants caught, all            26 of 30  26
+mutants caught, control        20 of 20  14
+``re_per_cycle``               2.000     2.0
+``estimate_latency_cycles``    59        64
+=============================  ========  ======
 
 The all-module mutant draw passes exactly at its bar. Its four survivors
 were each examined:
