@@ -3,23 +3,34 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 RUN_STAGE = laypnr -no_init -no_splash -threads $(THREADS) -exit
 REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck
+SIMULATE = poppy sim --threads $(THREADS) --top {top} -f {files}
 
 # SYNTHESIS
 # The netlist keeps register names and polarity, and the inner stages guide the equivalence check.
-$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(SYNTH_DIR) $(LOG_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) OUT=$(SYNTH_DIR) \
-	  $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|^area|^cells" $(LOG_DIR)/synth.log
+$(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE | $(SYNTH_DIR) $(LOG_DIR)
+	@if $(STAMP) check $@ $(NETLIST) $(inputs); then echo "synth: up to date"; else \
+	  echo "synth: tools/synth.tcl"; \
+	  rm -rf $(SYNTH_DIR)/stages; \
+	  TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) OUT=$(SYNTH_DIR) \
+	    $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
+	  grep -E "FLOW-04[0-2]|^area|^cells" $(LOG_DIR)/synth.log; \
+	  $(STAMP) write $@ $(NETLIST) $(inputs); \
+	fi
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below. Scan outputs are left out of both sides and
 # scan_en is held low; the two clocks make the glitch rule meaningless, so it is off.
 EQUIV_DIR = $(realpath $(BUILD_ROOT))/equivalence
-EQUIV_NETLIST ?= global_place
+EQUIV_NETLIST ?= scan_chains
 
-$(BUILD_ROOT)/equivalence/result.txt: $(PNR_DIR)/$(EQUIV_NETLIST).odb $(SYNTH_DIR)/$(DESIGN).v tools/tools.mk tools/strip_scan_ports.tcl
+$(STAMP_DIR)/equivalence: $(STAMP_DIR)/$(EQUIV_NETLIST) $(STAMP_DIR)/synth tools/tools.mk tools/strip_scan_ports.tcl FORCE
+	@if $(STAMP) check $@ $(BUILD_ROOT)/equivalence/result.txt $(inputs); then echo "equivalence: up to date"; else \
+	  $(MAKE) --no-print-directory equivalence-run && $(STAMP) write $@ $(BUILD_ROOT)/equivalence/result.txt $(inputs); \
+	fi
+
+.PHONY: equivalence-run
+equivalence-run:
 	rm -rf $(BUILD_ROOT)/equivalence && mkdir -p $(BUILD_ROOT)/equivalence/in
 	$(REFERENCE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
@@ -43,6 +54,6 @@ $(BUILD_ROOT)/equivalence/result.txt: $(PNR_DIR)/$(EQUIV_NETLIST).odb $(SYNTH_DI
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_BUDGET)" \
 	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
+	  "log_file: 'check.log'" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
