@@ -9,14 +9,18 @@ MACRO_NAMES := fakeram_256x64 fakeregfile_32x46
 MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),macros/$(macro).sv)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+SDC_LAYOUT := constraints/layout.sdc
 
 # BUILD FOLDERS
 BUILD_ROOT ?= build
 FLOW_DIR := $(BUILD_ROOT)/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 PNR_DIR := $(FLOW_DIR)/pnr
+VIEW_DIR := $(FLOW_DIR)/views
 REPORT_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
+STAMP_DIR := $(FLOW_DIR)/stamps
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff/$(DESIGN)
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -24,72 +28,173 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 THRESHOLDS := L R SL
-SLOW_LIBS := $(foreach vt,$(THRESHOLDS),\
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(THRESHOLDS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(THRESHOLDS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+CELL_GDS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-export THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
-export PNR_DIR REPORT_DIR
-export SDC := $(SDC_FUNC)
+export THREADS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
+export PNR_DIR VIEW_DIR REPORT_DIR
+export SDC := $(SDC_LAYOUT)
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-demo ci-flow clean-flow
+.PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
+  scan-shift scan-shift-demo loop-report threshold-report layout-report signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
 -include tb/sim.mk
 
-$(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR):
+$(SYNTH_DIR) $(PNR_DIR) $(VIEW_DIR) $(REPORT_DIR) $(LOG_DIR):
 	mkdir -p $@
 
-synth: $(SYNTH_DIR)/$(DESIGN).v
+# CONTENT STAMPS
+# A step runs only when the hash of its inputs differs from the one in its stamp, so a fresh
+# checkout with the build folder kept rebuilds nothing. Each step's inputs are its scripts,
+# its settings and the stamp of the step before.
+STAMP := scripts/stamp.sh
+FLOW_SETTINGS := platform=$(PLATFORM_DIR) run=$(subst $(space),_,$(RUN_STAGE))
+inputs = $(filter-out FORCE,$^) $(FLOW_SETTINGS)
+
+synth: $(STAMP_DIR)/synth
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and saves its own, with a DEF beside it.
-FLOW_COMMON := flow/settings.tcl flow/util.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
 define stage
-$(PNR_DIR)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON) $(3) | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
-	$$(RUN_STAGE) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+$(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
+	@if $(STAMP) check $$@ $(PNR_DIR)/$(1).odb $$(inputs); then echo "$(1): up to date"; else \
+	  echo "$(1): flow/$(1).tcl"; \
+	  $$(RUN_STAGE) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+	  $(STAMP) write $$@ $(PNR_DIR)/$(1).odb $$(inputs); \
+	fi
 endef
-$(eval $(call stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v))
-$(eval $(call stage,scan,$(PNR_DIR)/floorplan.odb))
-$(eval $(call stage,pins,$(PNR_DIR)/scan.odb,flow/pin_order.py))
-$(eval $(call stage,grid,$(PNR_DIR)/pins.odb))
-$(eval $(call stage,global_place,$(PNR_DIR)/grid.odb))
-$(eval $(call stage,detail_place,$(PNR_DIR)/global_place.odb))
+$(eval $(call stage,floorplan,synth))
+$(eval $(call stage,scan,floorplan))
+$(eval $(call stage,pins,scan,flow/pin_order.py))
+$(eval $(call stage,grid,pins))
+$(eval $(call stage,global_place,grid))
+$(eval $(call stage,scan_chains,global_place))
+$(eval $(call stage,detail_place,scan_chains))
+$(eval $(call stage,clock_tree,detail_place))
+$(eval $(call stage,global_route,clock_tree))
+$(eval $(call stage,detail_route,global_route))
+$(eval $(call stage,eco,detail_route))
+$(eval $(call stage,final,eco))
 
-floorplan: $(PNR_DIR)/grid.odb
-place: $(PNR_DIR)/detail_place.odb
+floorplan: $(STAMP_DIR)/grid
+place: $(STAMP_DIR)/detail_place
+route: $(STAMP_DIR)/detail_route
+final: $(STAMP_DIR)/final
+
+# HAND-OFF VIEWS
+# GDS, LEF, a timing view for each corner (one session each), and pictures of the layout.
+views: $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,slow typical fast,$(STAMP_DIR)/liberty_$(corner)) $(STAMP_DIR)/pictures
+
+MERGE_GDS = klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def -rd out=$(VIEW_DIR)/$(DESIGN).gds
+DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pictures.tcl
+
+$(STAMP_DIR)/gds: $(STAMP_DIR)/final flow/merge_gds.py FORCE | $(VIEW_DIR)
+	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN).gds $(inputs); then echo "gds: up to date"; else \
+	  echo "gds: flow/merge_gds.py"; \
+	  $(MERGE_GDS) > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }; \
+	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN).gds $(inputs); \
+	fi
+
+$(STAMP_DIR)/lef: $(STAMP_DIR)/final flow/abstract.tcl FORCE | $(VIEW_DIR)
+	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs); then echo "lef: up to date"; else \
+	  echo "lef: flow/abstract.tcl"; \
+	  $(RUN_STAGE) flow/abstract.tcl > $(LOG_DIR)/lef.log 2>&1 || { tail -20 $(LOG_DIR)/lef.log; exit 1; }; \
+	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs); \
+	fi
+
+$(STAMP_DIR)/liberty_%: $(STAMP_DIR)/final flow/timing_view.tcl $(SDC_FUNC) FORCE | $(VIEW_DIR)
+	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN)_$*.lib $(inputs); then echo "liberty $*: up to date"; else \
+	  echo "liberty $*: flow/timing_view.tcl"; \
+	  VIEW_CORNER=$* $(RUN_STAGE) flow/timing_view.tcl > $(LOG_DIR)/liberty_$*.log 2>&1 || { tail -20 $(LOG_DIR)/liberty_$*.log; exit 1; }; \
+	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN)_$*.lib $(inputs); \
+	fi
+
+$(STAMP_DIR)/pictures: $(STAMP_DIR)/final flow/pictures.tcl FORCE | $(REPORT_DIR)
+	@if $(STAMP) check $@ $(REPORT_DIR)/layout.png $(inputs); then echo "pictures: up to date"; else \
+	  echo "pictures: flow/pictures.tcl"; \
+	  $(DRAW_LAYOUT) > $(LOG_DIR)/pictures.log 2>&1 || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }; \
+	  $(STAMP) write $@ $(REPORT_DIR)/layout.png $(inputs); \
+	fi
 
 # CHECKS
-equivalence: $(BUILD_ROOT)/equivalence/result.txt
+equivalence: $(STAMP_DIR)/equivalence
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-PLACED_DEF ?= $(PNR_DIR)/global_place.def
-early: $(PNR_DIR)/global_place.odb
+PLACED_DEF ?= $(PNR_DIR)/detail_place.def
+early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
 
-check-floorplan: $(PNR_DIR)/global_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl
+check-floorplan: $(STAMP_DIR)/detail_place
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge.
-check-floorplan-demo: $(PNR_DIR)/global_place.odb
+check-floorplan-demo: $(STAMP_DIR)/detail_place
 	awk '/- s_axis_tvalid \+ NET/ {moved = 1} moved && /PLACED/ {sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEW]+/, "( 12 40000 ) N"); moved = 0} {print}' \
 	  $(PLACED_DEF) > $(PNR_DIR)/moved_pin.def
-	! python3 scripts/check_floorplan.py --def $(PNR_DIR)/moved_pin.def --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl
+	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/moved_pin.def
 
-ci-flow: synth $(PNR_DIR)/global_place.odb check-floorplan check-floorplan-demo equivalence early
+# SCAN SHIFT
+# Every chain shifts a random pattern from scan_in to scan_out in the final netlist. The demo
+# shifts the placed netlist, then cuts one link of chain 3 and must see the simulation fail.
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(PNR_DIR)/scan_chains.txt --libs $(TYPICAL_LIBS) \
+  --models $(MACRO_MODELS) --simulator "$(SIMULATE)"
+scan-shift: $(STAMP_DIR)/final
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(FLOW_DIR)/scan_shift > $(REPORT_DIR)/scan_shift.rpt; \
+	  status=$$?; tail -12 $(REPORT_DIR)/scan_shift.rpt; exit $$status
+
+scan-shift-demo: $(STAMP_DIR)/detail_place
+	$(SCAN_SHIFT) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_placed
+	! $(SCAN_SHIFT) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_demo --break-chain 3
+
+# SIGN-OFF SCRIPTS
+loop-report: $(STAMP_DIR)/final
+	$(RUN_STAGE) scripts/loop_report.tcl > $(LOG_DIR)/loop_report.log 2>&1; \
+	  status=$$?; tail -8 $(LOG_DIR)/loop_report.log; exit $$status
+
+threshold-report: $(STAMP_DIR)/final
+	python3 scripts/threshold_share.py --def $(PNR_DIR)/final.def --limit 0.35 > $(REPORT_DIR)/threshold.rpt; \
+	  status=$$?; cat $(REPORT_DIR)/threshold.rpt; exit $$status
+
+layout-report: $(STAMP_DIR)/final
+	$(RUN_STAGE) scripts/layout_report.tcl > $(LOG_DIR)/layout_report.log 2>&1; \
+	  status=$$?; tail -12 $(LOG_DIR)/layout_report.log; exit $$status
+
+# A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
+# and the target fails if any of them does.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	for check in loop-report scan-shift threshold-report layout-report check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check PLACED_DEF=$(PNR_DIR)/final.def || status=1; \
+	done; \
+	exit $$status
+
+ci-flow: synth $(STAMP_DIR)/detail_place check-floorplan check-floorplan-demo scan-shift-demo equivalence early
+
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(BUILD_ROOT)/equivalence $(BUILD_ROOT)/signoff-early

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] util.tcl]
 
-load_stage global_place
+load_stage scan_chains
 
 # LEGALIZATION
 detailed_placement

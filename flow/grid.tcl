@@ -13,9 +13,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -followpins
+# Straps on the pin layers (M5 to M7) stop at the core edge to keep clear of the signal pins.
 dict for {layer strap} $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-    -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset] {*}[expr {$layer in {M8 M9} ? "-extend_to_boundary" : ""}]
 }
 # The default via arrays between M6 and M7, and between M8 and M9, break the cut spacing rules,
 # so those two connections get an explicit cut pitch.

@@ -4,6 +4,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(PNR_DIR)
 set report_dir $::env(REPORT_DIR)
 set constraints $::env(SDC)
+set constraints_func constraints/func.sdc
 
 # FLOORPLAN
 set core_utilization 0.54
@@ -29,9 +30,9 @@ set pin_corner_keepout 4.0
 # POWER GRID
 set grid_rail_width 0.018
 set grid_straps {
-  M5 {width 0.12  spacing 0.072 pitch 10.8 offset 2.0}
-  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-  M7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+  M5 {width 0.12  spacing 0.072 pitch 5.4  offset 2.0}
+  M6 {width 0.288 spacing 0.096 pitch 5.4  offset 2.0}
+  M7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
   M8 {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
   M9 {width 1.6   spacing 1.6   pitch 21.6 offset 6.0}
 }
@@ -49,5 +50,27 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.65
 
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, rather than by the platform's
+# average clock wire.
+set clock_wire_layer M5
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set cts_max_skew 30
+set cts_max_slew 50
+# The fakeram inputs ask for 50 ps of hold at every corner, which the fast corner's repair meets.
+set setup_margin 10
+set hold_margin 5
+
+# ROUTING
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # SCAN
+set scan_chain_count 8             ;# chains 0 to 6 on clk, chain 7 on cfg_clk
+set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}

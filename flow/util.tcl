@@ -1,9 +1,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-proc read_libraries {} {
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one. The
+# macros have one view, which serves both corners.
+proc read_libraries {{corners slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+  if {$corners eq "slow"} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+    }
+  }
   set_dont_use $::dont_use_cells
 }
 
@@ -11,14 +20,18 @@ proc read_libraries {} {
 proc read_constraints {} {
   with_output_to_variable messages { read_sdc $::constraints }
   puts -nonewline $messages
-  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
-    fail "constraints are incomplete: $warning"
+  # The fast corner's Liberty lacks a few arcs of the XOR cells (STA-1122), which says nothing
+  # about the constraints.
+  foreach warning [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $messages] {
+    if {![string match {*STA-1122*} $warning]} { fail "constraints are incomplete: $warning" }
   }
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
-proc load_stage {stage {constrained 1}} {
-  read_libraries
+proc load_stage {stage {constrained 1} {corners slow}} {
+  read_libraries $corners
   read_db $::build_dir/$stage.odb
   if {$constrained} { read_constraints }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -44,6 +57,9 @@ proc check_constraints {stage} {
   set unconstrained {}
   foreach line [split $endpoints \n] {
     if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+    # An input that nothing reads shows up as an endpoint once the tree is built.
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} continue
     if {[regexp {^(.*)/SI$} $pin -> name]} {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} continue
@@ -125,4 +141,17 @@ proc check_supplies {} {
     }
   }
   if {$missing} { fail "$missing supply pins are not connected" }
+}
+
+# The router's remaining violations stop the flow.
+proc check_route_violations {stage} {
+  set report $::report_dir/$stage.drc.rpt
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "Router violations after $stage: $count"
+  if {$count} { fail "$count routing violations remain after $stage" }
 }

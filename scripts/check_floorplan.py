@@ -73,6 +73,14 @@ def read_def(path):
             layout["power_pins"].append(pin)
         else:
             layout["pins"][name] = pin
+    layout["nets"] = {}
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in nets.group(1).split(";") if nets else []:
+        match = re.match(r"\s*-\s+(\S+)([^+]*)", entry)
+        if match:
+            name = match.group(1).replace("\\", "")
+            pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+            layout["nets"][name] = pins
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if blockages:
         for entry in blockages.group(1).split(";"):
@@ -98,6 +106,75 @@ def expected_edge(name):
     if name.startswith("m_axis_"):
         return "south"
     return "west"
+
+
+# SCAN CHAINS
+# A chain is followed from scan_in through each flop's SI and QN, and through any buffers that
+# repair put on the way, to scan_out. A flop's clock is traced back through buffers and clock
+# gates to its port.
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def trace_chains(layout, count):
+    components = layout["components"]
+    net_of = {}
+    for net, pins in layout["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+
+    def scan_loads(net, seen):
+        found = []
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN" and pin.startswith("scan_out["):
+                found.append(("PIN", pin))
+            elif inst != "PIN" and pin == "SI" and components[inst]["master"].startswith("SDF"):
+                found.append((inst, pin))
+            elif inst != "PIN" and pin == "A" and BUFFER.match(components[inst]["master"]) and inst not in seen:
+                seen.add(inst)
+                following = net_of.get((inst, "Y"))
+                if following:
+                    found.extend(scan_loads(following, seen))
+        return found
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            pins = layout["nets"][net]
+            ports = [pin for owner, pin in pins if owner == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(owner, pin) for owner, pin in pins if owner != "PIN" and pin in ("Y", "GCLK")]
+            if not drivers:
+                return None
+            owner, pin = drivers[0]
+            net = net_of.get((owner, "CLK" if pin == "GCLK" else "A"))
+        return None
+
+    chains = []
+    for index in range(count):
+        chain = []
+        start = net_of.get(("PIN", f"scan_in[{index}]"))
+        loads = scan_loads(start, set()) if start else []
+        fault = None
+        while True:
+            if len(loads) != 1:
+                fault = f"chain {index} forks or breaks after {len(chain)} flops ({len(loads)} scan loads)"
+                break
+            inst, pin = loads[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    fault = f"chain {index} ends on {pin}"
+                break
+            if inst in chain:
+                fault = f"chain {index} loops at {inst}"
+                break
+            chain.append(inst)
+            following = net_of.get((inst, "QN"))
+            loads = scan_loads(following, set()) if following else []
+        chains.append({"flops": chain, "fault": fault, "clocks": {clock_of(inst) for inst in chain}})
+    return chains
 
 
 def layer_index(name):
@@ -209,7 +286,28 @@ def main():
     print(f"scan flops {len(scan)}, plain flops {len(plain)}")
     if plain or not scan:
         faults.append(f"{len(plain)} flops were not swapped for scan flops")
-    print("note: scan chains are not stitched at this stage and were not checked")
+    chains = trace_chains(layout, int(settings["scan_chain_count"]))
+    chained = set()
+    for index, chain in enumerate(chains):
+        flops = chain["flops"]
+        chained.update(flops)
+        clocks = ",".join(sorted(str(clock) for clock in chain["clocks"]))
+        print(f"chain {index}: {len(flops)} flops on {clocks}")
+        if chain["fault"]:
+            faults.append(chain["fault"])
+        want = "cfg_clk" if index == len(chains) - 1 else "clk"
+        if chain["clocks"] != {want}:
+            faults.append(f"chain {index} is clocked by {clocks}, not {want} alone")
+        for position, inst in enumerate(flops):
+            first = re.match(r"(.*_sync)\.first_stage\$", inst)
+            if first and (position + 1 == len(flops) or not flops[position + 1].startswith(first.group(1) + ".q$")):
+                faults.append(f"chain {index} leaves synchronizer stage {inst} for another flop than its second stage")
+    core = [len(chain["flops"]) for chain in chains[:-1]]
+    if core and max(core) - min(core) > 2:
+        faults.append(f"core chains are unbalanced: {min(core)} to {max(core)} flops")
+    unchained = sorted(set(scan) - chained)
+    if unchained:
+        faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
 
     for fault in faults:
         print(f"FAIL {fault}")

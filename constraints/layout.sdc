@@ -1,0 +1,12 @@
+# The layout is built and repaired in functional mode with scan_en free, so that the shift
+# paths get hold repair and scan_en a buffer tree. Sign-off holds scan_en in each mode.
+source constraints/func.sdc
+
+# SCAN ENABLE
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+# scan_en changes only while the clocks are stopped, so its way to the register port's flops is
+# bounded rather than timed against the core clock.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+# For the same reason the core clock's hold check does not apply there.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Every landing: model checks, sign-off's function checks, and the flow through global placement.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -3 "build/ci/$name.log"
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -40 "build/ci/$name.log"
+    echo "--- $name FAILED"
+  fi
+}
+
+regenerate_cases() {
+  rm -rf build/ci/cases
+  python3 model/gen_cases.py --output build/ci/cases && diff -r tests/cases build/ci/cases
+}
+
+step model python3 -m pytest -q model
+step cases regenerate_cases
+step banks python3 model/bank_analysis.py
+step function signoff run signoff/tabora_rcb.toml --only lock,design,bench,mutants --out build/signoff/ci
+step flow make ci-flow
+
+[ -z "$failures" ] || echo "failed steps:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
