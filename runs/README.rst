@@ -1,0 +1,28 @@
+Runs
+====
+
+We keep one row per run that decided something, failed ones included. Slack is at the slow
+corner for setup and at the fast corner for hold, in ps, from the flow's own timing at the
+stage reached unless the row says sign-off. ``signoff.csv`` holds the figures of the recorded
+run. Area is the cell and macro area in um2. DRC counts the router's violations, or the
+sign-off DRC markers where sign-off ran.
+
+===  ==================================  ============  =====  =====  =====  ========  ===  =======
+Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
+===  ==================================  ============  =====  =====  =====  ========  ===  =======
+001  `First placement`_                  global place  +19.9  0      n/a    n/a       n/a  16803
+002  `Scan enable after the tree`_       clock tree    n/a    n/a    n/a    n/a       n/a  n/a
+003  `Pins against supply straps`_       detail route  +21.5  0      +5.1   0         29   16822
+004  `Fill on SLVT rows`_                final         +23.4  0      +3.7   0         0    16892
+005  `First sign-off`_                   sign-off      +29.4  0      +2.3   0         0    16892
+006  `Macro clocks and grid pitch`_      sign-off      +34.4  0      +3.0   0         0    16821
+007  `Recorded sign-off`_                sign-off      +34.4  0      +3.0   0         0    16821
+===  ==================================  ============  =====  =====  =====  ========  ===  =======
+
+.. _First placement: 001-first-placement.rst
+.. _Scan enable after the tree: 002-scan-enable.rst
+.. _Pins against supply straps: 003-pin-straps.rst
+.. _Fill on SLVT rows: 004-fill.rst
+.. _First sign-off: 005-first-signoff.rst
+.. _Macro clocks and grid pitch: 006-macro-clocks-grid.rst
+.. _Recorded sign-off: 007-recorded-signoff.rst
