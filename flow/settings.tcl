@@ -9,7 +9,7 @@ set constraints_func constraints/func.sdc
 # FLOORPLAN
 set core_utilization 0.54
 set core_aspect 4.0                ;# width over height
-set core_size {}                   ;# {width height} in um once the outline is frozen; empty sizes it from the netlist
+set core_size {341.334 85.32}     ;# frozen at RTL freeze; empty sizes the core from the netlist
 set die_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -31,7 +31,7 @@ regenerate_cases() {
 step model python3 -m pytest -q model
 step cases regenerate_cases
 step banks python3 model/bank_analysis.py
-step function signoff run signoff/tabora_rcb.toml --only lock,design,bench,mutants --out build/signoff/ci
+step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow make ci-flow
 
 [ -z "$failures" ] || echo "failed steps:$failures"
