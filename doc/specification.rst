@@ -558,9 +558,39 @@ Floorplan
 ---------
 
 The outline is a 4:1 strip between the beam combiner (north) and the
-demapper (south), sized from the first synthesis at 54% utilization of the
-core. With about 50,000 cells (7,500 um2 with scan) and 6,422 um2 of macros
-the core is near 320 x 80 um.
+demapper (south), sized from synthesis at 54% utilization of the core and
+fixed at RTL freeze. Each flop counts with the area of its scan twin, since
+flops are swapped after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area
+     - 9,208.5 um2
+     - 48,083 cells after synthesis, flops at scan-flop area
+   * - macro area
+     - 6,422.3 um2
+     - nine 16.72 x 42.0 um SRAMs and one 6.08 x 16.8 um register file
+   * - core
+     - 341.334 x 85.32 um (53.7%)
+     - 15,630.8 um2 / 0.54 as a 4:1 strip, height a whole number of row
+       pairs (0.54 um), width a whole number of sites (0.054 um)
+   * - die
+     - 345.654 x 89.64 um
+     - 2.16 um margin on every side
+   * - wing
+     - 98.9 um
+     - four banks at a 24.72 um pitch (16.72 um bank, 8 um pin channel)
+   * - macro halo
+     - 2 um
+     - rows cut 2 um from every macro; the rest of each pin channel is a
+       soft blockage that admits only hold buffers
+   * - taps
+     - every 25 um
+     - within the 30 um rule of the kit
 
 - Lane 0's four banks sit in a row along the south edge at the west end,
   pins facing east toward the centre (MY). Lane 1's banks mirror them at the
@@ -579,6 +609,37 @@ the core is near 320 x 80 um.
   port and the clock and reset entry sit at the west edge.
 - Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
   pins are on M9. Macros have M5 straps over their M4 supply pins.
+
+The grid's straps were widened after the first sign-off run showed 7.8% of
+static drop at the register file macro, where the current ran along the thin
+M1 and M2 rails between straps 10.8 um apart.
+
+======  =========  =========  ==================================
+Layer   Width      Pitch      Use
+======  =========  =========  ==================================
+M1, M2  0.018 um   row        cell rails
+M5      0.12 um    5.4 um     core straps; 2.16 um over macros
+M6      0.288 um   5.4 um     core straps
+M7      0.544 um   10.8 um    core straps
+M8      1.6 um     21.6 um    core straps
+M9      1.6 um     21.6 um    straps and the block's supply pins
+======  =========  =========  ==================================
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9
+0.114 um, to keep the kit's via spacing.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west edge and is built by the tree builder from LVT
+buffers (BUFx4 to BUFx24) with its wires estimated on M5, a skew target of
+30 ps and a slew target of 50 ps. The macros' clock pins are taken off the
+net before the tree is built, so that the builder does not put them on a
+macro tree of their own; afterwards each macro gets its own buffer, placed
+beside the nearest leaf buffer that clocks flops and driven from that
+leaf's net. Clock-gate rows hang on the tree like flops. The routed tree
+has about 350 ps of insertion delay and 32 ps of skew at the slow corner
+(run 007).
 
 Timing budget
 -------------
