@@ -103,7 +103,11 @@ final: $(STAMP_DIR)/final
 
 # HAND-OFF VIEWS
 # GDS, LEF, a timing view for each corner (one session each), and pictures of the layout.
-views: $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,slow typical fast,$(STAMP_DIR)/liberty_$(corner)) $(STAMP_DIR)/pictures
+views: $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,slow typical fast,$(STAMP_DIR)/liberty_$(corner)) $(STAMP_DIR)/pictures \
+  $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc | $(VIEW_DIR)
+	cp $< $@
 
 MERGE_GDS = klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def -rd out=$(VIEW_DIR)/$(DESIGN).gds
 DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pictures.tcl

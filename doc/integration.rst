@@ -11,7 +11,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-``build/views/``:
+``build/flow/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,8 @@ Views
    * - netlist
      - ``tabora_rcb.v`` (with scan)
    * - timing models
-     - ``tabora_rcb_ss.lib``, ``tabora_rcb_tt.lib``, ``tabora_rcb_ff.lib``
+     - ``tabora_rcb_slow.lib``, ``tabora_rcb_typical.lib``,
+       ``tabora_rcb_fast.lib``
    * - parasitics
      - ``tabora_rcb.spef``
    * - constraints
@@ -60,8 +61,10 @@ Power
 
 The block's supply pins are on M9. M8 and M9 carry only power and the block
 uses M1 to M7 for signals, so the top can route over it only on M8 and
-above. Its share of the 3% static drop limit is given in the README with the
-run that measured it.
+above. The block's own static drop was 2.69% in run 007, fed over its 48 M9
+pin shapes as ideal supplies, so of the 3% limit only about 0.3% is left for
+the top's grid down to those pins. The figure rests on the macros' counted
+power (5 mW for each 256x64 and 1 mW for the 32x46) and is an estimate.
 
 Configuration rules
 -------------------
