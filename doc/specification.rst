@@ -570,7 +570,7 @@ flops are swapped after the floorplan.
      - Derivation
    * - cell area
      - 9,208.5 um2
-     - 48,083 cells after synthesis, flops at scan-flop area
+     - 48,073 cells after synthesis, flops at scan-flop area
    * - macro area
      - 6,422.3 um2
      - nine 16.72 x 42.0 um SRAMs and one 6.08 x 16.8 um register file

@@ -27,7 +27,7 @@ the M1 and M2 rails, which are 0.018 um wide, and the M5 straps were 10.8 um apa
 The port, structure, mutant and record failures are entries of the sign-off configuration and
 the testbench, not of the layout.
 
-===========================  ==========
+========================  ==========
 Figure                    Value
 ========================  ==========
 Setup slack (SS)          +29.4 ps

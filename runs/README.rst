@@ -17,6 +17,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 005  `First sign-off`_                   sign-off      +29.4  0      +2.3   0         0    16892
 006  `Macro clocks and grid pitch`_      sign-off      +34.4  0      +3.0   0         0    16821
 007  `Recorded sign-off`_                sign-off      +34.4  0      +3.0   0         0    16821
+008  `Sign-off from a clean checkout`_   sign-off      +34.4  0      +3.0   0         0    16821
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -26,3 +27,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _First sign-off: 005-first-signoff.rst
 .. _Macro clocks and grid pitch: 006-macro-clocks-grid.rst
 .. _Recorded sign-off: 007-recorded-signoff.rst
+.. _Sign-off from a clean checkout: 008-clean-signoff.rst

@@ -14,37 +14,37 @@ places four copies, one per 100 MHz carrier.
 The routed block, 345.7 x 89.6 um: lane 0's four accumulation banks at the
 west end of the south edge, lane 1's at the east end, the reference store and
 the tracking-state register file in the centre (picture made by
-`flow/pictures.tcl` from the run named in the table).
+`flow/pictures.tcl` from the layout of runs 007 and 008).
 
 ## Targets and results
 
-Figures are from the whole sign-off run 007 (Runs, Recorded sign-off) on the layout
-built from commit `057c988` with the configuration of commit `f525107`, and from the bench's
-workload run. Paths through the macros rest on their typical-only timing views and are
+Figures are from run 008 (Runs, Sign-off from a clean checkout): `make signoff` in a fresh
+clone of commit `ba1adf3`, which rebuilt every stage and gave SIGNOFF PASS, and from the
+bench's workload run in the same sign-off. Paths through the macros rest on their typical-only timing views and are
 estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +34.4 ps | run 007 |
-| Hold, FF (and SS, TT) | slack at least 0 | +3.0 ps (FF) | run 007 |
-| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 007 |
-| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 007, scan shift check |
-| Context register file loop | single cycle, no exception | +41.2 ps over 5,896 paths, 0 exceptions | loop report, run 007 layout |
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +34.4 ps | run 008 |
+| Hold, FF (and SS, TT) | slack at least 0 | +3.0 ps (FF) | run 008 |
+| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 008 |
+| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 008, scan shift check |
+| Context register file loop | single cycle, no exception | +41.2 ps over 5,896 paths, 0 exceptions | loop report, run 008 layout |
 | Estimate hold | at most 64 cycles | 59 cycles | bench `workload` |
 | Throughput | 2 RE per cycle | 2.000 | bench `workload` |
-| Size | about 50,000 cells | 48,083 after synthesis | run 007 |
-| Utilization | 54% at the start | 53.7% at floorplan, 58.0% routed | run 007 |
-| SLVT share | at most 35% of cells | 5.2% | threshold report, run 007 |
-| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 007 |
-| Static IR drop | at most 3% per rail | 2.69% | run 007 |
-| Clock slew at TT | at most 60 ps | 36.1 ps | run 007 |
-| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | run 007 |
-| Power on the workload | | 101.5 mW, of which macros 83.7 mW | run 007 |
+| Size | about 50,000 cells | 48,073 after synthesis | run 008 |
+| Utilization | 54% at the start | 53.7% at floorplan, 57.8% routed | run 008 |
+| SLVT share | at most 35% of cells | 5.2% | threshold report, run 008 |
+| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 008 |
+| Static IR drop | at most 3% per rail | 2.69% | run 008 |
+| Clock slew at TT | at most 60 ps | 36.1 ps | run 008 |
+| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | run 008 |
+| Power on the workload | | 101.5 mW, of which macros 83.7 mW | run 008 |
 
 ## Status
 
-Run 007 gave **SIGNOFF PASS** at the block's one level, and the project's own checks
-passed on the same layout. The block is one level, so its sign-off timing is the flat timing.
+**Signed off.** Run 008 gave SIGNOFF PASS at the block's one level from a clean checkout,
+and the project's own checks passed on the same layout. The block is one level, so its sign-off timing is the flat timing.
 
 - RTL freeze is at commit `1d88213` (the last RTL change). Later RTL changes need a reason from
   a report, a review or a failing test, named in the commit message.
