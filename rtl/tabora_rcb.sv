@@ -324,8 +324,6 @@ module tabora_rcb #(
   );
 
   // MULTIPLIERS
-  // The multipliers' own valid has no reset, so the stage flags carry the beat on to the
-  // accumulators instead.
   logic [19:0] product_lane0_i;
   logic [19:0] product_lane0_q;
   logic [19:0] product_lane1_i;

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Every landing: model checks, sign-off's function checks, and the flow through global placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
