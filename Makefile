@@ -187,10 +187,11 @@ layout-report: $(STAMP_DIR)/final
 
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
+# The four-state bench runs stand for the check that no control output is unknown after reset.
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	for check in loop-report scan-shift threshold-report layout-report check-floorplan; do \
+	for check in sim loop-report scan-shift threshold-report layout-report check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check PLACED_DEF=$(PNR_DIR)/final.def || status=1; \
 	done; \
 	exit $$status
