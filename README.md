@@ -30,6 +30,7 @@ estimates, as are the macro power and the IR drop that follows from it.
 | Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 008 |
 | Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 008, scan shift check |
 | Context register file loop | single cycle, no exception | +41.2 ps over 5,896 paths, 0 exceptions | loop report, run 008 layout |
+| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim` |
 | Estimate hold | at most 64 cycles | 59 cycles | bench `workload` |
 | Throughput | 2 RE per cycle | 2.000 | bench `workload` |
 | Size | about 50,000 cells | 48,073 after synthesis | run 008 |
