@@ -106,6 +106,41 @@ were each examined:
 These are weaknesses of the draw rather than of the bench, but a new
 survivor would fail the bar, so they are kept listed here.
 
+Own checks on bad inputs
+------------------------
+
+Each of the project's own checks was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - floorplan and chains
+     - ``s_axis_tvalid`` moved to the west edge of a copy of the DEF
+     - fails; repeated in CI as ``check-floorplan-demo``
+   * - scan shift
+     - chain 3 cut in a copy of the netlist
+     - 32 mismatches; repeated in CI as ``scan-shift-demo``
+   * - loop report
+     - a two-cycle multicycle path added on ``u_corr`` in a copy of the
+       functional constraints
+     - 5,710 paths not single-cycle, exit 1
+   * - threshold share
+     - the routed DEF against a 5% limit
+     - SLVT 5.2% is over 5%, exit 1
+   * - layout report
+     - a skew figure that mixed early and late derates (run 006)
+     - failed at 121 ps, then rewritten to report the tree's own spread
+   * - bench
+     - a flipped data bit, a wrong register value, a missing beat, a hold
+       of 60 expected
+     - BENCH FAIL in both simulators
+   * - model tests
+     - a rounding function that truncated toward zero
+     - 14 of 28 tests failed
+
 Known limits
 ------------
 
