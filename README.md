@@ -47,8 +47,9 @@ estimates, as are the macro power and the IR drop that follows from it.
 **Signed off.** Run 008 gave SIGNOFF PASS at the block's one level from a clean checkout,
 and the project's own checks passed on the same layout. The block is one level, so its sign-off timing is the flat timing.
 
-- RTL freeze is at commit `1d88213` (the last RTL change). Later RTL changes need a reason from
-  a report, a review or a failing test, named in the commit message.
+- RTL freeze is at commit `1d88213`, the last change of logic. Later RTL changes need a reason
+  from a report, a review or a failing test, named in the commit message; the only one so far,
+  `ce6f177`, removed a stale comment found in review.
 - The outline is frozen at a core of 341.334 x 85.32 um with a 2.16 um margin.
 - `signoff/pending` keeps one item of the project's own: the locked limits plan 100,000 cells,
   twice the requirements' estimate of about 50,000.
