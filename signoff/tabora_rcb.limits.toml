@@ -65,3 +65,8 @@ min = 2.0
 [[goal]]
 figure = "bench_estimate_latency_cycles"
 max = 64
+
+# outline fixed at RTL freeze: 341.334 x 85.32 um core at 54% utilization, 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 30985

@@ -51,8 +51,8 @@ and the project's own checks passed on the same layout. The block is one level, 
   from a report, a review or a failing test, named in the commit message; the only one so far,
   `ce6f177`, removed a stale comment found in review.
 - The outline is frozen at a core of 341.334 x 85.32 um with a 2.16 um margin.
-- `signoff/pending` keeps one item of the project's own: the locked limits plan 100,000 cells,
-  twice the requirements' estimate of about 50,000.
+- `signoff/pending` is empty. The sign-off's cell figure of 100,000 is twice the size estimate
+  on purpose; the specification's section Parameters and sizes says what it bounds.
 - The mutant check passes exactly at its bar (26 of 30). Its four survivors are explained in
   the Tabora-RCB verification note, section Results.
 - Hold at the fast corner has only 3.0 ps of margin.
