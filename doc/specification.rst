@@ -620,18 +620,23 @@ flops are swapped after the floorplan.
 
 The grid's straps were widened after the first sign-off run showed 7.8% of
 static drop at the register file macro, where the current ran along the thin
-M1 and M2 rails between straps 10.8 um apart.
+M1 and M2 rails between straps 10.8 um apart. Later the register file still
+held the worst drop (2.69%), because its 7.7 mW entered through the few M4 to
+M6 vias of three M5 straps. Its straps are now wider and four times as dense,
+and the M8 and M9 straps, which carry no signals, are twice as dense (run
+009).
 
-======  =========  =========  ==================================
+======  =========  =========  ============================================
 Layer   Width      Pitch      Use
-======  =========  =========  ==================================
+======  =========  =========  ============================================
 M1, M2  0.018 um   row        cell rails
-M5      0.12 um    5.4 um     core straps; 2.16 um over macros
+M5      0.12 um    5.4 um     core straps; 2.16 um over the SRAMs
+M5      0.216 um   1.08 um    over the register file
 M6      0.288 um   5.4 um     core straps
 M7      0.544 um   10.8 um    core straps
-M8      1.6 um     21.6 um    core straps
-M9      1.6 um     21.6 um    straps and the block's supply pins
-======  =========  =========  ==================================
+M8      1.6 um     10.8 um    core straps
+M9      1.6 um     10.8 um    straps and the block's supply pins
+======  =========  =========  ============================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9
 0.114 um, to keep the kit's via spacing.
@@ -657,6 +662,14 @@ full path. A macro read costs 218 ps, 240 ps derated. Stream inputs arrive
 370 ps after the clock and outputs must be valid 325 ps before it, so both
 are registered at the pins. The register port has 2.5 ns each way and the
 scan ports 3 ns each way in ``shift``.
+
+Every path from an input port and to an output port keeps at least 8 ps of
+hold slack at the fast corner, our hand-off margin. Hold inside a block can
+read 4 to 6 ps worse in the top's flat timing than in the block alone, and
+the sign-off's extraction reads a few picoseconds below the flow's. The flow
+therefore repairs port paths against hold budgets 12 ps tighter than the
+interface gives, and the layout report checks the 8 ps in both modes. The
+budgets themselves are unchanged.
 
 Power
 -----

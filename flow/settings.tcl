@@ -33,14 +33,16 @@ set grid_straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4  offset 2.0}
   M6 {width 0.288 spacing 0.096 pitch 5.4  offset 2.0}
   M7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
-  M8 {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
-  M9 {width 1.6   spacing 1.6   pitch 21.6 offset 6.0}
+  M8 {width 1.6   spacing 1.6   pitch 10.8 offset 4.0}
+  M9 {width 1.6   spacing 1.6   pitch 10.8 offset 6.0}
 }
 set grid_pin_layer M9
 # The macro grid's halo is kept inside the row cut, so that the rails next to a macro still meet
 # the core straps.
 set macro_grid_halo 1.0
 set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+# The register file draws about 8 mW through 6 um of width, so its straps are wider and denser.
+set state_strap {width 0.216 spacing 0.072 pitch 1.08 offset 0.3}
 set grid_cut_pitch {M6 0.078 M8 0.114}
 
 # PLACEMENT
