@@ -53,7 +53,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
-  scan-shift scan-shift-demo loop-report threshold-report layout-report signoff ci ci-flow clean-flow FORCE
+  scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -173,17 +173,52 @@ scan-shift-demo: $(STAMP_DIR)/detail_place
 	! $(SCAN_SHIFT) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_demo --break-chain 3
 
 # SIGN-OFF SCRIPTS
+LOOP_REPORT = $(RUN_STAGE) scripts/loop_report.tcl
 loop-report: $(STAMP_DIR)/final
-	$(RUN_STAGE) scripts/loop_report.tcl > $(LOG_DIR)/loop_report.log 2>&1; \
-	  status=$$?; tail -8 $(LOG_DIR)/loop_report.log; exit $$status
+	status=0; for corner in slow fast; do \
+	  LOOP_CORNER=$$corner $(LOOP_REPORT) > $(LOG_DIR)/loop_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(corner|paths checked|worst|data pins|exceptions|NOT|NEGATIVE|EXCEPTION|Error|loop report)' $(LOG_DIR)/loop_report_$$corner.log | head -20; \
+	done; exit $$status
+
+# The report must reject constraints that put one entry of the register file under a two-cycle
+# multicycle path, at both corners, and a hold exception from the multipliers to the whole clock.
+LOOP_DEMO_SDC = $(PNR_DIR)/loop_demo.sdc
+LOOP_DEMO_CLOCK_SDC = $(PNR_DIR)/loop_demo_clock.sdc
+loop-report-demo: $(STAMP_DIR)/final
+	{ cat $(SDC_FUNC); \
+	  echo 'set_multicycle_path -setup 2 -to [get_pins {u_corr.g_entry[5].g_row.row_i[*]$$_DFF_P_/D}]'; \
+	  echo 'set_multicycle_path -hold 1 -to [get_pins {u_corr.g_entry[5].g_row.row_i[*]$$_DFF_P_/D}]'; } > $(LOOP_DEMO_SDC)
+	{ cat $(SDC_FUNC); \
+	  echo 'set_false_path -hold -from [get_cells {u_cmul.g_lane[1].g_part[0].product_q*}] -to [get_clocks clk]'; } > $(LOOP_DEMO_CLOCK_SDC)
+	for run in slow:$(LOOP_DEMO_SDC) fast:$(LOOP_DEMO_SDC) fast:$(LOOP_DEMO_CLOCK_SDC); do \
+	  corner=$${run%%:*}; constraints=$${run#*:}; \
+	  if LOOP_CORNER=$$corner LOOP_SDC=$$constraints $(LOOP_REPORT) > $(LOG_DIR)/loop_demo.log 2>&1; then \
+	    echo "loop report passed $$constraints at the $$corner corner"; exit 1; fi; \
+	  grep -E '^(constraints|corner|exceptions|EXCEPTION|Error)' $(LOG_DIR)/loop_demo.log | cut -c1-160; \
+	done
 
 threshold-report: $(STAMP_DIR)/final
 	python3 scripts/threshold_share.py --def $(PNR_DIR)/final.def --limit 0.35 > $(REPORT_DIR)/threshold.rpt; \
 	  status=$$?; cat $(REPORT_DIR)/threshold.rpt; exit $$status
 
+# The slow corner gives utilization and the clock tree; the fast corner the port hold margin in
+# both modes.
 layout-report: $(STAMP_DIR)/final
-	$(RUN_STAGE) scripts/layout_report.tcl > $(LOG_DIR)/layout_report.log 2>&1; \
-	  status=$$?; tail -12 $(LOG_DIR)/layout_report.log; exit $$status
+	status=0; for session in slow:func fast:func fast:shift; do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  LAYOUT_CORNER=$$corner LAYOUT_MODE=$$mode $(RUN_STAGE) scripts/layout_report.tcl > $(LOG_DIR)/layout_report_$${corner}_$$mode.log 2>&1 || status=1; \
+	  awk '/^(Startpoint|Clock )/ {exit} {print}' $(REPORT_DIR)/layout_$${corner}_$$mode.rpt; \
+	  grep -E '^(Error|layout report)' $(LOG_DIR)/layout_report_$${corner}_$$mode.log; \
+	done; exit $$status
+
+# The report must reject a layout whose port paths are judged against a hold budget 20 ps
+# tighter than the interface gives.
+LAYOUT_DEMO_SDC = $(PNR_DIR)/layout_demo.sdc
+layout-report-demo: $(STAMP_DIR)/final
+	{ cat $(SDC_FUNC); echo 'set_input_delay {*}$$register_clock -min -20 $$register_inputs'; } > $(LAYOUT_DEMO_SDC)
+	if LAYOUT_CORNER=fast LAYOUT_SDC=$(LAYOUT_DEMO_SDC) $(RUN_STAGE) scripts/layout_report.tcl > $(LOG_DIR)/layout_demo.log 2>&1; then \
+	  echo "layout report passed the bad constraints"; exit 1; fi
+	grep -E '^(UNDER MARGIN|worst port|Error)' $(LOG_DIR)/layout_demo.log | head -8
 
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
