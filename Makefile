@@ -102,15 +102,38 @@ route: $(STAMP_DIR)/detail_route
 final: $(STAMP_DIR)/final
 
 # HAND-OFF VIEWS
-# GDS, LEF, a timing view for each corner (one session each), and pictures of the layout.
-views: $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,slow typical fast,$(STAMP_DIR)/liberty_$(corner)) $(STAMP_DIR)/pictures \
-  $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+# GDS, LEF, two netlists, the SPEF, and for each corner a timing model and the hand-off
+# constraints of both modes (one session each), pictures of the layout and a manifest. RUN names
+# the run in the manifest (make views RUN=010).
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+RC_CORNER := nominal
+RUN ?= unrecorded
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v _pg.v _$(RC_CORNER).spef) $(VIEW_MODELS) \
+  $(foreach case,$(VIEW_CASES),$(VIEW_DIR)/$(DESIGN)_$(case).sdc) $(VIEW_DIR)/$(DESIGN)_insertion.txt
+VIEW_STAMPS := $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/liberty_$(corner)) \
+  $(foreach case,$(VIEW_CASES),$(STAMP_DIR)/constraints_$(case))
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc | $(VIEW_DIR)
-	cp $< $@
+.PHONY: views-check views-check-demo
+
+views: $(VIEW_DIR)/$(DESIGN)_manifest.txt $(STAMP_DIR)/pictures
+
+# The manifest is written at every call, because the commit and the run can change while the
+# views stay up to date.
+$(VIEW_DIR)/$(DESIGN)_manifest.txt: $(VIEW_STAMPS) $(VIEW_DIR)/$(DESIGN)_insertion.txt scripts/views_manifest.py FORCE
+	python3 scripts/views_manifest.py --out $@ --design $(DESIGN) --run $(RUN) --rc-corner $(RC_CORNER) \
+	  $(foreach model,$(VIEW_MODELS),--model $(notdir $(model))) $(VIEW_FILES)
+
+$(VIEW_DIR)/$(DESIGN)_insertion.txt: $(foreach case,$(VIEW_CASES),$(STAMP_DIR)/constraints_$(case))
+	{ echo "Clock arrival in ps at each clock's reference register, early and late, and the mean over its registers,"; \
+	  echo "from the clock edge at the block's clock port with the port's driving cell."; \
+	  printf '%-6s %-8s %-8s %8s %8s %8s  %s\n' mode corner clock early late mean "reference register"; \
+	  cat $(foreach case,$(VIEW_CASES),$(PNR_DIR)/handoff_$(case).txt); } > $@
 
 MERGE_GDS = klayout -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def -rd out=$(VIEW_DIR)/$(DESIGN).gds
-DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pictures.tcl
+DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/pictures.tcl
 
 $(STAMP_DIR)/gds: $(STAMP_DIR)/final flow/merge_gds.py FORCE | $(VIEW_DIR)
 	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN).gds $(inputs); then echo "gds: up to date"; else \
@@ -120,10 +143,10 @@ $(STAMP_DIR)/gds: $(STAMP_DIR)/final flow/merge_gds.py FORCE | $(VIEW_DIR)
 	fi
 
 $(STAMP_DIR)/lef: $(STAMP_DIR)/final flow/abstract.tcl FORCE | $(VIEW_DIR)
-	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs); then echo "lef: up to date"; else \
+	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs) rc=$(RC_CORNER); then echo "lef: up to date"; else \
 	  echo "lef: flow/abstract.tcl"; \
-	  $(RUN_STAGE) flow/abstract.tcl > $(LOG_DIR)/lef.log 2>&1 || { tail -20 $(LOG_DIR)/lef.log; exit 1; }; \
-	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs); \
+	  VIEW_RC_CORNER=$(RC_CORNER) $(RUN_STAGE) flow/abstract.tcl > $(LOG_DIR)/lef.log 2>&1 || { tail -20 $(LOG_DIR)/lef.log; exit 1; }; \
+	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN).lef $(inputs) rc=$(RC_CORNER); \
 	fi
 
 $(STAMP_DIR)/liberty_%: $(STAMP_DIR)/final flow/timing_view.tcl $(SDC_FUNC) FORCE | $(VIEW_DIR)
@@ -133,12 +156,42 @@ $(STAMP_DIR)/liberty_%: $(STAMP_DIR)/final flow/timing_view.tcl $(SDC_FUNC) FORC
 	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN)_$*.lib $(inputs); \
 	fi
 
+# Each mode and corner is timed in a session of its own, as the timing models are.
+$(STAMP_DIR)/constraints_%: $(STAMP_DIR)/final flow/handoff_constraints.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE | $(VIEW_DIR)
+	@if $(STAMP) check $@ $(VIEW_DIR)/$(DESIGN)_$*.sdc $(inputs); then echo "constraints $*: up to date"; else \
+	  echo "constraints $*: flow/handoff_constraints.tcl"; \
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(RUN_STAGE) flow/handoff_constraints.tcl \
+	    > $(LOG_DIR)/constraints_$*.log 2>&1 || { tail -20 $(LOG_DIR)/constraints_$*.log; exit 1; }; \
+	  $(STAMP) write $@ $(VIEW_DIR)/$(DESIGN)_$*.sdc $(inputs); \
+	fi
+
 $(STAMP_DIR)/pictures: $(STAMP_DIR)/final flow/pictures.tcl FORCE | $(REPORT_DIR)
 	@if $(STAMP) check $@ $(REPORT_DIR)/layout.png $(inputs); then echo "pictures: up to date"; else \
 	  echo "pictures: flow/pictures.tcl"; \
 	  $(DRAW_LAYOUT) > $(LOG_DIR)/pictures.log 2>&1 || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }; \
 	  $(STAMP) write $@ $(REPORT_DIR)/layout.png $(inputs); \
 	fi
+
+# VIEWS CHECK
+# The block is read as the top reads it, from its LEF and each corner's model with that corner's
+# hand-off constraints, and every port's slack must come within 2 ps of the routed block's own.
+# The demo hands the check slow constraints whose port delays count from the mean clock arrival
+# instead of the reference register's early and late arrivals, which it must reject.
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN) --interface doc/interface.rst \
+  --settings flow/settings.tcl --run "$(RUN_STAGE)"
+DEMO_DIR := $(FLOW_DIR)/views_check_demo
+
+# Both depend on the views rather than on the views target, so that they leave the manifest alone.
+views-check: $(VIEW_STAMPS)
+	$(CHECK_VIEWS) --work $(FLOW_DIR)/views_check --corners $(VIEW_CORNERS)
+
+views-check-demo: $(VIEW_STAMPS) $(VIEW_DIR)/$(DESIGN)_insertion.txt
+	mkdir -p $(DEMO_DIR)
+	awk 'FNR == NR { if ($$1 == "func" && $$2 == "slow") { early[$$3] = $$4; late[$$3] = $$5; mean[$$3] = $$6 } next } \
+	  /^set_input_delay -clock/ { $$5 += mean[$$3] - ($$4 == "-max" ? late[$$3] : early[$$3]) } \
+	  /^set_output_delay -clock/ { $$5 -= mean[$$3] - ($$4 == "-max" ? early[$$3] : late[$$3]) } { print }' \
+	  $(VIEW_DIR)/$(DESIGN)_insertion.txt $(VIEW_DIR)/$(DESIGN)_func_slow.sdc > $(DEMO_DIR)/$(DESIGN)_func_slow.sdc
+	! $(CHECK_VIEWS) --work $(DEMO_DIR) --corners slow --constraints slow=$(DEMO_DIR)/$(DESIGN)_func_slow.sdc
 
 # CHECKS
 equivalence: $(STAMP_DIR)/equivalence
@@ -226,7 +279,7 @@ layout-report-demo: $(STAMP_DIR)/final
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	for check in sim loop-report scan-shift threshold-report layout-report check-floorplan; do \
+	for check in sim loop-report scan-shift threshold-report layout-report check-floorplan views-check; do \
 	  $(MAKE) --no-print-directory $$check PLACED_DEF=$(PNR_DIR)/final.def || status=1; \
 	done; \
 	exit $$status

@@ -124,13 +124,22 @@ Each of the project's own checks was seen to fail once on a bad input:
      - chain 3 cut in a copy of the netlist
      - 32 mismatches; repeated in CI as ``scan-shift-demo``
    * - loop report
-     - a two-cycle multicycle path added on ``u_corr`` in a copy of the
-       functional constraints
-     - 5,710 paths not single-cycle, exit 1
+     - a copy of the functional constraints with a two-cycle multicycle
+       path onto entry 5 of ``u_corr``, and a second copy with a hold false
+       path from a multiplier's product register to the whole of ``clk``
+     - the multicycle path is reported as an exception on the loop at both
+       corners (58 faults at the slow corner, 2 at the fast one), and the
+       false path as an exception reaching the loop; exit 1 each time,
+       repeated by ``make loop-report-demo``
+   * - layout report
+     - a copy of the functional constraints whose register-port inputs have
+       a hold budget of -20 ps
+     - ports under the 8 ps margin listed (``cfg_addr[0]`` at -2.0 ps),
+       exit 1; repeated by ``make layout-report-demo``
    * - threshold share
      - the routed DEF against a 5% limit
      - SLVT 5.2% is over 5%, exit 1
-   * - layout report
+   * - layout report, clock tree
      - a skew figure that mixed early and late derates (run 006)
      - failed at 121 ps, then rewritten to report the tree's own spread
    * - bench
@@ -141,8 +150,33 @@ Each of the project's own checks was seen to fail once on a bad input:
      - a rounding function that truncated toward zero
      - 14 of 28 tests failed
 
+Hand-off views
+--------------
+
+``make views-check`` reads the block as the top will, from its LEF and each
+corner's Liberty model in a one-instance wrapper with that corner's hand-off
+constraints, and requires every port's setup and hold slack to come within
+2 ps of the routed block's own. We gave it slow hand-off constraints whose
+port delays count from the mean clock arrival at the registers instead of
+the reference register's early and late arrivals. It failed 1,320 of the
+port comparisons, because the model then showed up to 27 ps more slack than
+the block has:
+
+.. code-block:: none
+
+   $ make views-check-demo THREADS=4
+   timing slow: tabora_rcb_slow.lib with tabora_rcb_func_slow.sdc, 332 ports compared, worst difference setup +27.50 ps, hold +26.80 ps (limit 2.0 ps)
+     taken out: reconvergence credit up to 13.29 ps, driving cell delay up to +3.31 ps
+   timing slow: FAIL
+   views check: FAIL
+
 Known limits
 ------------
+
+- Until run 009 the loop report's scan for exceptions read only the first
+  line of each command that the timer writes back, and the timer breaks
+  long commands over several lines. The earlier reports' "no exception"
+  rested on the path check alone. The demonstration above found the fault.
 
 - "Nothing stalls the input" is judged at the pins. An admission bubble in
   the last beats before ``tlast`` is not visible there, so the exact 59-cycle
