@@ -5,13 +5,17 @@ Tabora-RCB is delivered as one hardened ASAP7 block, ``tabora_rcb``. The
 baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
-Tabora-RCB interface description.
+Tabora-RCB interface description. Figures are from the release run (run 011)
+unless a row says otherwise.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/flow/views/``:
+``make views RUN=NNN`` builds the hand-off views from the routed database into
+``build/flow/views/``. Each timing model and each set of hand-off constraints
+is written in a session of its own with one corner loaded, so that the fast
+model carries the fast clock-to-output delays. The models are written from
+constraints without the port driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -22,19 +26,87 @@ Views
      - ``tabora_rcb.gds``
    * - abstract
      - ``tabora_rcb.lef``
-   * - netlist
-     - ``tabora_rcb.v`` (with scan)
+   * - netlist for timing and simulation (with scan, no taps or fill)
+     - ``tabora_rcb.v``
+   * - netlist with supply connections, taps and fill, for the top's LVS
+     - ``tabora_rcb_pg.v``
    * - timing models
      - ``tabora_rcb_slow.lib``, ``tabora_rcb_typical.lib``,
        ``tabora_rcb_fast.lib``
    * - parasitics
-     - ``tabora_rcb.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``tabora_rcb_nominal.spef``
+   * - hand-off constraints
+     - ``tabora_rcb_func_slow.sdc`` and the like, one for each of the modes
+       ``func`` and ``shift`` and each corner
+   * - clock insertion table
+     - ``tabora_rcb_insertion.txt``
+   * - manifest
+     - ``tabora_rcb_manifest.txt``: size and SHA-256 of every file, the
+       commit and the run
 
-Each timing model is written in a session of its own with one corner loaded,
-from constraints without the port driving cells, so that the fast model
-carries the fast clock-to-output delays.
+ASAP7 has one set of extraction rules, so all three models were timed with
+the one nominal SPEF. The hand-off constraints stand alone. Port delays are
+figures that count from the clock edge at the block's clock port, so they
+include the block's clock insertion at that corner, and the clocks must be
+propagated. Exceptions between the block's own registers are left out,
+because the models hold no such path.
+
+``make views-check`` reads the block as the top will, from its LEF and each
+corner's model with that corner's hand-off constraints, and compares every
+port's setup and hold slack with the routed block's own. All 332 port
+checks agree within 1 ps at each corner once two effects are taken out,
+which the top should know:
+
+- The block credits the clock path that an output register shares with the
+  reference register. The model can't, so output slack read through the
+  model is up to 20 ps more pessimistic than the block's.
+- A port's driver sees the extracted wire in the block and a lumped pin
+  load in the model. Input hold read through the model is up to 3 ps
+  optimistic. The block's hand-off margin below covers it.
+
+Size and pins
+-------------
+
+The block is 345.654 x 89.64 um (30,984.4 um2), with a 2.16 um margin from
+the die edge to the core on every side. Only orientation R0 keeps the
+stream inputs north, the stream outputs south and the clock and register
+pins west. MX swaps north and south, and MY moves the register port east.
+
+Signal pins, by edge, from the abstract of run 011 (``scripts/pin_map.py``
+prints this table from any LEF). Positions run along the edge from the
+die's lower left corner. Buses interleave bit by bit on the north and south
+edges, so their ranges overlap.
+
+=====  ==================  ====  ======  ========  ========  ==================
+Edge   Port                Bits  Layer   From um   To um     Order
+=====  ==================  ====  ======  ========  ========  ==================
+north  ``s_axis_tdata``    64    M5      157.356   166.764   bit 0 at west end
+north  ``s_axis_tvalid``   1     M5      160.428
+north  ``s_axis_tready``   1     M5      160.524
+north  ``s_axis_tlast``    1     M5      160.620
+north  ``s_axis_tuser``    32    M5      160.716   163.692   bit 0 at west end
+south  ``m_axis_tdata``    128   M7      121.744   142.480   bit 0 at west end
+south  ``m_axis_tvalid``   1     M7      129.936
+south  ``m_axis_tready``   1     M7      130.064
+south  ``m_axis_tlast``    1     M7      130.192
+south  ``m_axis_tuser``    32    M7      130.320   134.288   bit 0 at west end
+west   ``scan_out``        8     M4      68.748    69.420    bit 0 at south end
+west   ``scan_in``         8     M4      69.516    70.188    bit 0 at south end
+west   ``scan_en``         1     M4      70.284
+west   ``rst_n``           1     M4      70.380
+west   ``clk``             1     M4      70.476
+west   ``cfg_clk``         1     M4      70.572
+west   ``cfg_rst_n``       1     M4      70.668
+west   ``cfg_req``         1     M4      70.764
+west   ``cfg_we``          1     M4      70.860
+west   ``cfg_ack``         1     M4      70.956
+west   ``cfg_addr``        12    M4      71.052    72.108    bit 0 at south end
+west   ``cfg_wdata``       32    M4      72.204    75.180    bit 0 at south end
+west   ``cfg_rdata``       32    M4      75.276    78.252    bit 0 at south end
+=====  ==================  ====  ======  ========  ========  ==================
+
+The top should leave a placement halo of 4 um round the block, so that its
+router reaches the pins on M4 to M7 and its own row ends get taps.
 
 Clocks and resets
 -----------------
@@ -43,9 +115,31 @@ Clocks and resets
   clock. They are asynchronous, and the block handles the crossing itself.
   The top should not time paths between them.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released asynchronously.
-  Each is synchronized inside the block. Either can be used alone.
-- In scan shift both clocks run at 100 MHz with ``scan_en`` high. Chain 7 is
-  on ``cfg_clk`` and chains 0 to 6 are on ``clk``.
+  Each is synchronized inside the block. Either can be used alone. At
+  power-up, assert both. They act at once, with or without a clock, but
+  their release needs the clocks running: each domain leaves reset two
+  cycles of its own clock after its reset rises, in either order.
+  ``s_axis_tready`` rises within four ``clk`` cycles of ``rst_n``'s release,
+  and a register request waits until the core domain is out of reset. The
+  Tabora-RCB specification's section Resets gives what each reset clears.
+- In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+The clock insertion delay to the port registers, early and late at the
+reference register with 5% OCV, and the mean over all port registers, from
+the clock edge at the block's port with a ``BUFx4_ASAP7_75t_R`` driver, in
+ps. The spread of the port registers round the mean (port skew) is the
+sign-off's figure. The top balances its tree to the mean.
+
+=======  =======  =====  =====  =====  =========
+Clock    Corner   Early  Late   Mean   Port skew
+=======  =======  =====  =====  =====  =========
+clk      slow     274.4  318.1  291.0  12.7
+clk      typical  202.6  233.2  218.6  8.8
+clk      fast     167.5  192.3  177.0  8.1
+cfg_clk  slow     60.0   74.3   64.4   2.7
+cfg_clk  typical  44.3   54.3   46.9   2.4
+cfg_clk  fast     35.9   43.7   37.4   2.3
+=======  =======  =====  =====  =====  =========
 
 Port timing
 -----------
@@ -56,15 +150,63 @@ stream outputs are valid 325 ps before the next one. The register port has
 2.5 ns each way and the scan ports 3 ns each way in ``shift``. Every port was
 timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
+Every path from an input port and to an output port keeps at least 8 ps of
+hold slack at the fast corner, so that the block's hold holds inside the
+top's flat timing, which can read 4 to 6 ps worse than the block alone. In
+run 011 the least was 14.7 ps (``cfg_wdata[5]``) at sign-off.
+
+Scan
+----
+
+Eight chains of scan flops (``SDFHx1`` and the like), stitched by location.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each flop passes its
+inverted output on, so a chain of odd length returns the pattern inverted.
+
+=====  =========  ======
+Chain  Clock      Flops
+=====  =========  ======
+0      clk        2,181
+1      clk        2,182
+2      clk        2,182
+3      clk        2,182
+4      clk        2,183
+5      clk        2,182
+6      clk        2,182
+7      cfg_clk    73
+=====  =========  ======
+
+Chain 7 holds the register port's flops, so no chain mixes clocks and none
+ends on a synchronizer's first stage. The scan shift check shifts a pattern
+through every chain of the final netlist in simulation. Capture and ATPG
+were not run.
+
 Power
 -----
 
-The block's supply pins are on M9. M8 and M9 carry only power and the block
-uses M1 to M7 for signals, so the top can route over it only on M8 and
-above. The block's own static drop was 2.69% in run 007, fed over its 48 M9
-pin shapes as ideal supplies, so of the 3% limit only about 0.3% is left for
-the top's grid down to those pins. The figure rests on the macros' counted
-power (5 mW for each 256x64 and 1 mW for the 32x46) and is an estimate.
+The block's supply pins are 1.6 um wide M9 straps over the full height of
+the block: ``VSS`` at x = 7.36 + 10.8k um (k = 0 to 31) and ``VDD`` at
+x = 10.56 + 10.8k um (k = 0 to 30). The top's grid joins them with M9 straps
+of the same pitch and offsets running over the block, or with bumps on them.
+The block uses M8 and M9 for its own grid, so the top can't join it on M8.
+
+The block's own static drop in run 011 was 1.38% (``VSS``, at the register
+file macro), fed over its M9 pin shapes as ideal supplies. Of the 3% limit,
+1.6% is left for the top's grid down to those pins. The figure rests on the
+macros' counted power (5 mW for each 256x64 and 1 mW for the 32x46, beside
+what their typical-only Liberty states) and is an estimate.
+
+Layout standing
+---------------
+
+The GDS merges the cells' layouts with the routed block. The sign-off DRC
+passed with no violation outside the rules that stock ASAP7 blocks break
+too, which it does not judge, and LVS was clean. The two memory macros are
+black boxes with no layout of their own in the GDS, taken as their LEF pins,
+so the top's DRC and LVS treat them the same way.
+
+The abstract obstructs every layer from M1 to M9 over the whole block, apart
+from the pins. The top must not route over the block on any layer: M1 to M7
+carry the block's signals, and M8 and M9 its supply grid.
 
 Configuration rules
 -------------------

@@ -46,13 +46,14 @@ Parameters and sizes
      - at most 64 cycles
      - from the last beat of a DMRS symbol to ``s_axis_tready`` high
 
-The requirements put the block at about 50,000 cells; synthesis gives 48,073.
-The sign-off's size figure plans 100,000 cells, twice that estimate, because
-synthesis settings alone move the count by half. Its size check bounds the
-synthesized netlist at 1.5 times the figure, 150,000 cells, and so catches a
-netlist that has grown out of all proportion (a memory inferred as flops, an
-unrolled loop), not a change of a few per cent. The frozen outline bounds
-the design more closely: the die is at most 30,985 um2 (Floorplan).
+The requirements put the block at about 50,000 cells, and synthesis gives
+48,073 (run 011). The sign-off's size figure plans 100,000 cells, twice that
+estimate, because synthesis settings alone move the count by half. Its size
+check bounds the synthesized netlist at 1.5 times the figure, 150,000 cells,
+and so catches a netlist that has grown out of all proportion (a memory
+inferred as flops, an unrolled loop), not a change of a few per cent. The
+frozen outline bounds the design more closely: the die is at most
+30,985 um2 (Floorplan).
 
 Operation
 ---------

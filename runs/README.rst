@@ -18,6 +18,8 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 006  `Macro clocks and grid pitch`_      sign-off      +34.4  0      +3.0   0         0    16821
 007  `Recorded sign-off`_                sign-off      +34.4  0      +3.0   0         0    16821
 008  `Sign-off from a clean checkout`_   sign-off      +34.4  0      +3.0   0         0    16821
+009  `Port hold margin and grid`_        sign-off      +32.5  0      +5.3   0         0    16833
+010  `Recorded sign-off after closure`_  sign-off      +32.5  0      +5.3   0         0    16833
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -28,3 +30,5 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Macro clocks and grid pitch: 006-macro-clocks-grid.rst
 .. _Recorded sign-off: 007-recorded-signoff.rst
 .. _Sign-off from a clean checkout: 008-clean-signoff.rst
+.. _Port hold margin and grid: 009-port-hold-and-grid.rst
+.. _Recorded sign-off after closure: 010-recorded-closure.rst
