@@ -159,14 +159,14 @@ constraints, and requires every port's setup and hold slack to come within
 2 ps of the routed block's own. We gave it slow hand-off constraints whose
 port delays count from the mean clock arrival at the registers instead of
 the reference register's early and late arrivals. It failed 1,320 of the
-port comparisons, because the model then showed up to 27 ps more slack than
-the block has:
+port comparisons, because the model then showed up to 28 ps more slack than
+the block has (run 010's layout):
 
 .. code-block:: none
 
-   $ make views-check-demo THREADS=4
-   timing slow: tabora_rcb_slow.lib with tabora_rcb_func_slow.sdc, 332 ports compared, worst difference setup +27.50 ps, hold +26.80 ps (limit 2.0 ps)
-     taken out: reconvergence credit up to 13.29 ps, driving cell delay up to +3.31 ps
+   $ make views-check-demo
+   timing slow: tabora_rcb_slow.lib with tabora_rcb_func_slow.sdc, 332 ports compared, worst difference setup +27.63 ps, hold +27.27 ps (limit 2.0 ps)
+     taken out: reconvergence credit up to 13.24 ps, driving cell delay up to +2.66 ps
    timing slow: FAIL
    views check: FAIL
 
@@ -177,7 +177,6 @@ Known limits
   line of each command that the timer writes back, and the timer breaks
   long commands over several lines. The earlier reports' "no exception"
   rested on the path check alone. The demonstration above found the fault.
-
 - "Nothing stalls the input" is judged at the pins. An admission bubble in
   the last beats before ``tlast`` is not visible there, so the exact 59-cycle
   check could fail falsely on a future case with same-bank runs.
