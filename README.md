@@ -9,53 +9,80 @@ repetition. It is hardened as one flat ASAP7 block at 1228.8 MHz, with about
 48,000 cells and ten SRAM macros, taking two REs every cycle. The baseband
 places four copies, one per 100 MHz carrier.
 
-![Routed layout of tabora_rcb](doc/layout.png)
+![Placed and routed tabora_rcb, cells coloured by unit](doc/layout.png)
 
-The routed block, 345.7 x 89.6 um: lane 0's four accumulation banks at the
-west end of the south edge, lane 1's at the east end, the reference store and
-the tracking-state register file in the centre (picture made by
-`flow/pictures.tcl` from the layout of runs 007 and 008).
+The placed and routed block, 345.7 x 89.6 um, with its routing hidden and the
+registers, clock gates and tie cells coloured by unit (combinational cells
+carry no unit name after synthesis and are left out). Lane 0's four accumulation banks sit at the west
+end of the south edge and lane 1's at the east end, with the reference store
+and the tracking-state register file in the centre. The stream pins are in
+the middle of the north and south edges, the clock and register pins on the
+west edge. Picture made by `flow/pictures.tcl` from the layout of run 011;
+`doc/layout_routed.png` shows the same layout with its routing.
+
+| Unit | Colour | Cells coloured |
+|---|---|---|
+| `u_in` | yellow | 881 |
+| `u_table` | orange | 1,847 |
+| `u_phasor` | magenta | 1,538 |
+| `u_cmul` | pink | 916 |
+| `u_corr` | red | 1,972 |
+| `u_drift` | cyan | 1,310 |
+| `u_acc0` | green | 1,698 |
+| `u_acc1` | lime | 1,565 |
+| `u_out` | blue | 3,078 |
+| `u_regport` | turquoise | 113 |
 
 ## Targets and results
 
-Figures are from run 008 (Runs, Sign-off from a clean checkout): `make signoff` in a fresh
-clone of commit `ba1adf3`, which rebuilt every stage and gave SIGNOFF PASS, and from the
-bench's workload run in the same sign-off. Paths through the macros rest on their typical-only timing views and are
+Figures are from run 011 (Runs, Release 1.0): `make signoff RUN=011` in a fresh clone of
+commit `2e6087e` with an empty build folder, which rebuilt every stage and the views and
+gave SIGNOFF PASS, followed by `signoff run --release` on the same build, which passed with
+nothing open. Paths through the macros rest on their typical-only timing views and are
 estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +34.4 ps | run 008 |
-| Hold, FF (and SS, TT) | slack at least 0 | +3.0 ps (FF) | run 008 |
-| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 008 |
-| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 008, scan shift check |
-| Context register file loop | single cycle, no exception | +41.2 ps over 5,896 paths, 0 exceptions | loop report, run 008 layout |
-| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim` |
-| Estimate hold | at most 64 cycles | 59 cycles | bench `workload` |
-| Throughput | 2 RE per cycle | 2.000 | bench `workload` |
-| Size | about 50,000 cells | 48,073 after synthesis | run 008 |
-| Utilization | 54% at the start | 53.7% at floorplan, 57.8% routed | run 008 |
-| SLVT share | at most 35% of cells | 5.2% | threshold report, run 008 |
-| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 008 |
-| Static IR drop | at most 3% per rail | 2.69% | run 008 |
-| Clock slew at TT | at most 60 ps | 36.1 ps | run 008 |
-| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | run 008 |
-| Power on the workload | | 101.5 mW, of which macros 83.7 mW | run 008 |
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +32.5 ps | run 011 |
+| Hold, FF (and SS, TT) | slack at least 0 | +5.3 ps (FF) | run 011 |
+| Hold at the ports, FF | at least 8 ps (hand-off margin) | +14.7 ps at sign-off, +17.0 ps in the layout report | run 011, layout report |
+| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 011 |
+| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 011, scan shift check |
+| Context register file loop | single cycle, no exception, slack at least 0 | setup +36.4 ps (SS), hold +11.6 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 011 layout |
+| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim`, run 011 |
+| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 011 |
+| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 011 |
+| Size | about 50,000 cells | 48,073 after synthesis | run 011 |
+| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 011 |
+| Utilization | 54% at the start | 53.7% at floorplan, 58.0% routed | run 011 |
+| SLVT share | at most 35% of cells | 4.1% of 59,196 cells | threshold report, run 011 |
+| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 011 |
+| Static IR drop | at most 3% per rail | 1.38% (VSS), 1.23% (VDD) | run 011 |
+| Clock slew at TT | at most 60 ps | 34.8 ps | run 011 |
+| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 011 |
+| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 011 |
+| Power on the workload | | 101.5 mW, of which macros are an estimate | run 011 |
 
 ## Status
 
-**Signed off.** Run 008 gave SIGNOFF PASS at the block's one level from a clean checkout,
-and the project's own checks passed on the same layout. The block is one level, so its sign-off timing is the flat timing.
+**Released as 1.0 and signed off.** Run 011 gave SIGNOFF PASS at the block's one level from a
+clean checkout of commit `2e6087e`, `signoff run --release` passed on the same build, and
+the project's own checks passed on the same layout: the loop report at both corners, scan
+shift, the four-state bench runs, the threshold share, the layout report, the floorplan and
+chain check and the views check. The block is one level, so its sign-off timing is the flat
+timing. The release note (doc/release.rst) says what 1.0 holds and what it rests on.
 
-- RTL freeze is at commit `1d88213`, the last change of logic. Later RTL changes need a reason
-  from a report, a review or a failing test, named in the commit message; the only one so far,
+- RTL freeze is at commit `1d88213`, the last change of logic. The only later RTL change,
   `ce6f177`, removed a stale comment found in review.
 - The outline is frozen at a core of 341.334 x 85.32 um with a 2.16 um margin.
 - `signoff/pending` is empty. The sign-off's cell figure of 100,000 is twice the size estimate
   on purpose; the specification's section Parameters and sizes says what it bounds.
 - The mutant check passes exactly at its bar (26 of 30). Its four survivors are explained in
   the Tabora-RCB verification note, section Results.
-- Hold at the fast corner has only 3.0 ps of margin.
+- The sign-off DRC reads a sample of the die (63 of 315 windows of 10 um), as it does for every
+  block of this size. Three different samples of the released layout were clean (run 011).
+- Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
+  black boxes (release note, Estimates).
 
 ## Building and testing
 
@@ -76,11 +103,15 @@ Other targets:
 | `make sim` | every bench run in the four-state simulator |
 | `make sim-two-state` | every bench run in Verilator |
 | `make synth`, `make place`, `make route`, `make final` | the layout flow up to that stage |
-| `make views` | GDS, LEF, netlist, per-corner Liberty, SPEF and SDC for integration |
+| `make views RUN=NNN` | GDS, LEF, both netlists, per-corner Liberty and hand-off SDC, SPEF and a manifest for integration |
+| `make views-check` | reads the block from its LEF and models as the top will and compares each port's timing |
+| `make loop-report`, `make layout-report` | the context register file loop at both corners; utilization, clock tree and port hold margin |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks |
 
 Each stage of the flow saves a database under `build/` and reruns only when
-the content of its inputs changes.
+the content of its inputs changes. The thread count (`THREADS`, 8 by default) is
+one of those inputs, because synthesis and the layout follow it: keep it at 8
+to rebuild the released layout.
 
 ## Tools
 
