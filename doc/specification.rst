@@ -670,7 +670,9 @@ read 4 to 6 ps worse in the top's flat timing than in the block alone, and
 the sign-off's extraction reads a few picoseconds below the flow's. The flow
 therefore repairs port paths against hold budgets 12 ps tighter than the
 interface gives, and the layout report checks the 8 ps in both modes. The
-budgets themselves are unchanged.
+budgets themselves are unchanged. For the same reason the routed repair
+leaves 10 ps of hold on the block's own paths, so that none is thinner than
+about 8 ps at sign-off.
 
 Power
 -----

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 set touched {}
