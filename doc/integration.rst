@@ -5,7 +5,7 @@ Tabora-RCB is delivered as one hardened ASAP7 block, ``tabora_rcb``. The
 baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
-Tabora-RCB interface description. Figures are from the release run (run 011)
+Tabora-RCB interface description. Figures are from the release run (run 012)
 unless a row says otherwise.
 
 Views
@@ -72,7 +72,7 @@ the die edge to the core on every side. Only orientation R0 keeps the
 stream inputs north, the stream outputs south and the clock and register
 pins west. MX swaps north and south, and MY moves the register port east.
 
-Signal pins, by edge, from the abstract of run 011 (``scripts/pin_map.py``
+Signal pins, by edge, from the abstract of run 012 (``scripts/pin_map.py``
 prints this table from any LEF). Positions run along the edge from the
 die's lower left corner. Buses interleave bit by bit on the north and south
 edges, so their ranges overlap.
@@ -153,7 +153,8 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 Every path from an input port and to an output port keeps at least 8 ps of
 hold slack at the fast corner, so that the block's hold holds inside the
 top's flat timing, which can read 4 to 6 ps worse than the block alone. In
-run 011 the least was 14.7 ps (``cfg_wdata[5]``) at sign-off.
+run 012 the least was 19.7 ps (``cfg_wdata[24]``) at sign-off, and the
+block's own paths kept at least 10.3 ps.
 
 Scan
 ----
@@ -189,7 +190,7 @@ x = 10.56 + 10.8k um (k = 0 to 30). The top's grid joins them with M9 straps
 of the same pitch and offsets running over the block, or with bumps on them.
 The block uses M8 and M9 for its own grid, so the top can't join it on M8.
 
-The block's own static drop in run 011 was 1.38% (``VSS``, at the register
+The block's own static drop in run 012 was 1.38% (``VSS``, at the register
 file macro), fed over its M9 pin shapes as ideal supplies. Of the 3% limit,
 1.6% is left for the top's grid down to those pins. The figure rests on the
 macros' counted power (5 mW for each 256x64 and 1 mW for the 32x46, beside

@@ -3,14 +3,14 @@ Tabora-RCB 1.0 release note
 
 Release 1.0 is the first hand-off of the Tabora-RCB block to the baseband top. It is the RTL
 frozen at ``1d88213`` (with one later change of a comment), laid out as one flat ASAP7 block of
-345.654 x 89.64 um, and signed off at the block's one level in run 011: ``make signoff`` in a
+345.654 x 89.64 um, and signed off at the block's one level in run 012: ``make signoff`` in a
 fresh clone with an empty build folder gave SIGNOFF PASS, ``signoff run --release`` passed on
 the same build with nothing open, and the project's own checks passed on the same layout.
 
 Views
 -----
 
-``make views RUN=011`` wrote every view from the routed database of that run, and the manifest
+``make views RUN=012`` wrote every view from the routed database of that run, and the manifest
 gives each file's SHA-256 and the commit. The Tabora-RCB integration notes list the files and
 what the top needs beside them.
 

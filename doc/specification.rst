@@ -47,7 +47,7 @@ Parameters and sizes
      - from the last beat of a DMRS symbol to ``s_axis_tready`` high
 
 The requirements put the block at about 50,000 cells, and synthesis gives
-48,073 (run 011). The sign-off's size figure plans 100,000 cells, twice that
+48,073 (run 012). The sign-off's size figure plans 100,000 cells, twice that
 estimate, because synthesis settings alone move the count by half. Its size
 check bounds the synthesized netlist at 1.5 times the figure, 150,000 cells,
 and so catches a netlist that has grown out of all proportion (a memory

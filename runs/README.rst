@@ -20,7 +20,8 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 008  `Sign-off from a clean checkout`_   sign-off      +34.4  0      +3.0   0         0    16821
 009  `Port hold margin and grid`_        sign-off      +32.5  0      +5.3   0         0    16833
 010  `Recorded sign-off after closure`_  sign-off      +32.5  0      +5.3   0         0    16833
-011  `Release 1.0`_                      sign-off      +32.5  0      +5.3   0         0    16833
+011  `First release run`_                sign-off      +32.5  0      +5.3   0         0    16833
+012  `Release 1.0`_                      sign-off      +32.5  0      +10.3  0         0    16897
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -33,4 +34,5 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Sign-off from a clean checkout: 008-clean-signoff.rst
 .. _Port hold margin and grid: 009-port-hold-and-grid.rst
 .. _Recorded sign-off after closure: 010-recorded-closure.rst
-.. _Release 1.0: 011-release.rst
+.. _First release run: 011-first-release.rst
+.. _Release 1.0: 012-release.rst

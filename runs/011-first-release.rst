@@ -1,5 +1,10 @@
-Release 1.0
-===========
+First release run
+=================
+
+This run was made as release 1.0 and passed. Reading its hold figures afterwards, the thinnest
+path at the fast corner was an internal scan path at +5.3 ps, which the top's flat timing can
+read 4 to 6 ps worse, as it can the port paths. The routed repair now leaves 10 ps on every path,
+and release 1.0 was cut again from that layout in run 012.
 
 ``make signoff RUN=011`` ran in a fresh clone of commit ``2e6087e`` with an empty build
 folder. It rebuilt synthesis, every layout stage and the views, ran the sign-off command and

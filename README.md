@@ -17,7 +17,7 @@ carry no unit name after synthesis and are left out). Lane 0's four accumulation
 end of the south edge and lane 1's at the east end, with the reference store
 and the tracking-state register file in the centre. The stream pins are in
 the middle of the north and south edges, the clock and register pins on the
-west edge. Picture made by `flow/pictures.tcl` from the layout of run 011;
+west edge. Picture made by `flow/pictures.tcl` from the layout of run 012;
 `doc/layout_routed.png` shows the same layout with its routing.
 
 | Unit | Colour | Cells coloured |
@@ -35,38 +35,38 @@ west edge. Picture made by `flow/pictures.tcl` from the layout of run 011;
 
 ## Targets and results
 
-Figures are from run 011 (Runs, Release 1.0): `make signoff RUN=011` in a fresh clone of
-commit `2e6087e` with an empty build folder, which rebuilt every stage and the views and
+Figures are from run 012 (Runs, Release 1.0): `make signoff RUN=012` in a fresh clone of
+commit `0379050` with an empty build folder, which rebuilt every stage and the views and
 gave SIGNOFF PASS, followed by `signoff run --release` on the same build, which passed with
 nothing open. Paths through the macros rest on their typical-only timing views and are
 estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +32.5 ps | run 011 |
-| Hold, FF (and SS, TT) | slack at least 0 | +5.3 ps (FF) | run 011 |
-| Hold at the ports, FF | at least 8 ps (hand-off margin) | +14.7 ps at sign-off, +17.0 ps in the layout report | run 011, layout report |
-| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 011 |
-| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 011, scan shift check |
-| Context register file loop | single cycle, no exception, slack at least 0 | setup +36.4 ps (SS), hold +11.6 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 011 layout |
-| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim`, run 011 |
-| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 011 |
-| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 011 |
-| Size | about 50,000 cells | 48,073 after synthesis | run 011 |
-| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 011 |
-| Utilization | 54% at the start | 53.7% at floorplan, 58.0% routed | run 011 |
-| SLVT share | at most 35% of cells | 4.1% of 59,196 cells | threshold report, run 011 |
-| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 011 |
-| Static IR drop | at most 3% per rail | 1.38% (VSS), 1.23% (VDD) | run 011 |
-| Clock slew at TT | at most 60 ps | 34.8 ps | run 011 |
-| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 011 |
-| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 011 |
-| Power on the workload | | 101.5 mW, of which macros are an estimate | run 011 |
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +32.5 ps | run 012 |
+| Hold, FF (and SS, TT) | slack at least 0 | +10.3 ps (FF) | run 012 |
+| Hold at the ports, FF | at least 8 ps (hand-off margin) | +19.7 ps at sign-off, +22.0 ps in the layout report | run 012, layout report |
+| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 012 |
+| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 012, scan shift check |
+| Context register file loop | single cycle, no exception, slack at least 0 | setup +36.4 ps (SS), hold +13.2 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 012 layout |
+| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim`, run 012 |
+| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 012 |
+| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 012 |
+| Size | about 50,000 cells | 48,073 after synthesis | run 012 |
+| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 012 |
+| Utilization | 54% at the start | 53.7% at floorplan, 58.0% routed | run 012 |
+| SLVT share | at most 35% of cells | 4.0% of 60,045 cells | threshold report, run 012 |
+| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 012 |
+| Static IR drop | at most 3% per rail | 1.38% (VSS), 1.23% (VDD) | run 012 |
+| Clock slew at TT | at most 60 ps | 34.8 ps | run 012 |
+| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 012 |
+| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 012 |
+| Power on the workload | | 101.5 mW, of which macros are an estimate | run 012 |
 
 ## Status
 
-**Released as 1.0 and signed off.** Run 011 gave SIGNOFF PASS at the block's one level from a
-clean checkout of commit `2e6087e`, `signoff run --release` passed on the same build, and
+**Released as 1.0 and signed off.** Run 012 gave SIGNOFF PASS at the block's one level from a
+clean checkout of commit `0379050`, `signoff run --release` passed on the same build, and
 the project's own checks passed on the same layout: the loop report at both corners, scan
 shift, the four-state bench runs, the threshold share, the layout report, the floorplan and
 chain check and the views check. The block is one level, so its sign-off timing is the flat
@@ -80,7 +80,8 @@ timing. The release note (doc/release.rst) says what 1.0 holds and what it rests
 - The mutant check passes exactly at its bar (26 of 30). Its four survivors are explained in
   the Tabora-RCB verification note, section Results.
 - The sign-off DRC reads a sample of the die (63 of 315 windows of 10 um), as it does for every
-  block of this size. Three different samples of the released layout were clean (run 011).
+  block of this size. Three different draws on the released layout (the default seed and seeds
+  1 and 2, run 012) were clean.
 - Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
   black boxes (release note, Estimates).
 
