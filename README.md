@@ -70,7 +70,7 @@ clean checkout of commit `0379050`, `signoff run --release` passed on the same b
 the project's own checks passed on the same layout: the loop report at both corners, scan
 shift, the four-state bench runs, the threshold share, the layout report, the floorplan and
 chain check and the views check. The block is one level, so its sign-off timing is the flat
-timing. The release note (doc/release.rst) says what 1.0 holds and what it rests on.
+timing. The Tabora-RCB 1.0 release note says what 1.0 holds and what it rests on.
 
 - RTL freeze is at commit `1d88213`, the last change of logic. The only later RTL change,
   `ce6f177`, removed a stale comment found in review.
@@ -83,7 +83,7 @@ timing. The release note (doc/release.rst) says what 1.0 holds and what it rests
   block of this size. Three different draws on the released layout (the default seed and seeds
   1 and 2, run 012) were clean.
 - Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
-  black boxes (release note, Estimates).
+  black boxes (the release note's section Estimates).
 
 ## Building and testing
 
@@ -107,6 +107,7 @@ Other targets:
 | `make views RUN=NNN` | GDS, LEF, both netlists, per-corner Liberty and hand-off SDC, SPEF and a manifest for integration |
 | `make views-check` | reads the block from its LEF and models as the top will and compares each port's timing |
 | `make loop-report`, `make layout-report` | the context register file loop at both corners; utilization, clock tree and port hold margin |
+| `make loop-report-demo`, `make layout-report-demo`, `make views-check-demo` | feed those checks a bad input, which each must reject |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks |
 
 Each stage of the flow saves a database under `build/` and reruns only when
