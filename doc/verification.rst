@@ -175,8 +175,11 @@ Known limits
 
 - Until run 009 the loop report's scan for exceptions read only the first
   line of each command that the timer writes back, and the timer breaks
-  long commands over several lines. The earlier reports' "no exception"
-  rested on the path check alone. The demonstration above found the fault.
+  long commands over several lines. Its branch for exceptions to a whole
+  clock also called a command that the layout tool lacks, so it had never
+  run. The earlier reports' "no exception" rested on the path check alone.
+  The demonstrations above found both faults, and the branch now looks for
+  timed paths from the exception's start points into the loop.
 - "Nothing stalls the input" is judged at the pins. An admission bubble in
   the last beats before ``tlast`` is not visible there, so the exact 59-cycle
   check could fail falsely on a future case with same-bank runs.
