@@ -112,8 +112,8 @@ Other targets:
 
 Each stage of the flow saves a database under `build/` and reruns only when
 the content of its inputs changes. The thread count (`THREADS`, 8 by default) is
-one of those inputs, because synthesis and the layout follow it: keep it at 8
-to rebuild the released layout.
+one of those inputs, because the tools' results repeat exactly only at a fixed
+thread count: keep it at 8 to rebuild the released layout.
 
 ## Tools
 
