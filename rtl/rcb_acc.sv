@@ -225,6 +225,7 @@ module rcb_acc #(
 
   rcb_sram_256x64 u_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_word[0]),
@@ -234,6 +235,7 @@ module rcb_acc #(
 
   rcb_sram_256x64 u_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_word[1]),
@@ -243,6 +245,7 @@ module rcb_acc #(
 
   rcb_sram_256x64 u_bank2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_word[2]),
@@ -252,6 +255,7 @@ module rcb_acc #(
 
   rcb_sram_256x64 u_bank3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_word[3]),

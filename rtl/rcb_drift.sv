@@ -302,6 +302,7 @@ module rcb_drift #(
 
   rcb_rf_32x46 u_state (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (valid[7] && !first[7]),
     .read_address  (context_number[7]),
     .read_data     (state_read_data),

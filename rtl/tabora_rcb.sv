@@ -266,6 +266,7 @@ module tabora_rcb #(
 
   rcb_sram_256x64 u_ref (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (iss_reference | iss_correlate),
     .write      (iss_reference),
     .address    (iss_ref_address),
