@@ -58,6 +58,7 @@ set place_density 0.65
 set clock_wire_layer M5
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_gate_levels 1            ;# tree levels above the nearest leaf's input that feed a macro's gate
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
