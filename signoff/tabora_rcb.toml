@@ -75,3 +75,8 @@ reason = "no register word holds a bit in these positions, and writes to unused 
 what = "constant_output"
 names = ["m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[24]", "m_axis_tuser[25]", "m_axis_tuser[26]", "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
 reason = "bits 31:21 of m_axis_tuser are sent as zero (interface, m_axis_tuser)"
+
+# Workload power of release 1.1, with the macros' counted figures included.
+[[goal]]
+figure = "power_mw"
+max = 80
