@@ -119,6 +119,16 @@ module rcb_acc #(
     logic        from_first;
     logic        from_second;
     logic        read_clk;
+    logic        command_data_load;
+    logic        command_data_clk;
+    logic        first_load;
+    logic        first_clk;
+    logic [7:0]  first_word;
+    logic [63:0] first_data;
+    logic        second_load;
+    logic        second_clk;
+    logic [7:0]  second_word;
+    logic [63:0] second_data;
 
     assign read_request = stage_valid[0] & ~stage[0].first & (stage[0].address[1:0] == 2'(b));
     assign write_request = sum_write & (sum_address[1:0] == 2'(b));
@@ -137,14 +147,30 @@ module rcb_acc #(
       end
     end
 
+    // The word loads on reads as well as writes, and eight flops do not pay for a gate of their own.
     always_ff @(posedge clk) begin
       if (read_request) begin
         command_word <= stage[0].address[9:2];
       end else if (buffer_valid[0]) begin
         command_word <= buffer_word[0];
-        command_data <= buffer_data[0];
       end else if (write_request) begin
         command_word <= sum_address[9:2];
+      end
+    end
+
+    assign command_data_load = ~read_request & (buffer_valid[0] | write_request);
+
+    rcb_icg u_command_data_gate (
+      .clk         (clk),
+      .enable      (command_data_load),
+      .test_enable (scan_en),
+      .gated_clk   (command_data_clk)
+    );
+
+    always_ff @(posedge command_data_clk) begin
+      if (buffer_valid[0]) begin
+        command_data <= buffer_data[0];
+      end else begin
         command_data <= {sum_q, sum_i};
       end
     end
@@ -160,19 +186,42 @@ module rcb_acc #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign first_load = (drain & buffer_valid[1]) | (join_buffer & ~join_second);
+    assign second_load = join_buffer & join_second;
+
+    rcb_icg u_first_gate (
+      .clk         (clk),
+      .enable      (first_load),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
       if (drain & buffer_valid[1]) begin
-        buffer_word[0] <= buffer_word[1];
-        buffer_data[0] <= buffer_data[1];
-      end else if (join_buffer & ~join_second) begin
-        buffer_word[0] <= sum_address[9:2];
-        buffer_data[0] <= {sum_q, sum_i};
-      end
-      if (join_buffer & join_second) begin
-        buffer_word[1] <= sum_address[9:2];
-        buffer_data[1] <= {sum_q, sum_i};
+        first_word <= buffer_word[1];
+        first_data <= buffer_data[1];
+      end else begin
+        first_word <= sum_address[9:2];
+        first_data <= {sum_q, sum_i};
       end
     end
+
+    rcb_icg u_second_gate (
+      .clk         (clk),
+      .enable      (second_load),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_word <= sum_address[9:2];
+      second_data <= {sum_q, sum_i};
+    end
+
+    assign buffer_word[0] = first_word;
+    assign buffer_word[1] = second_word;
+    assign buffer_data[0] = first_data;
+    assign buffer_data[1] = second_data;
 
     // FORWARDING
     // A read of a word that waits in the buffer takes the buffered data, the newest entry first.
