@@ -1,6 +1,10 @@
 // Complex multipliers of both lanes with rounding to 20 bits.
 module rcb_cmul (
   input  logic        clk,
+  input  logic        scan_en,
+
+  // BEAT ENTERING EACH STAGE
+  input  logic [2:0]  stage_enable,
 
   // OPERANDS
   input  logic        in_reference,
@@ -31,6 +35,19 @@ module rcb_cmul (
     carry = {(x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]), 1'b0};
     return {carry, sum};
   endfunction
+
+  // STAGE CLOCKS
+  // A stage holds while no beat enters it. Its consumers capture the products only with a beat.
+  logic [2:0] stage_clk;
+
+  for (genvar n = 0; n < 3; n++) begin : g_stage
+    rcb_icg u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[n]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[n])
+    );
+  end
 
   // LANES
   logic [19:0] product [2][2];
@@ -151,7 +168,7 @@ module rcb_cmul (
       assign {level_2[7], level_2[6]} = carry_save(level_1[9], row_b[7], row_negative);
 
       // Only the bits that can be set are registered.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[0]) begin
         partial_0 <= level_2[0][20:0];
         partial_1 <= level_2[1][19:2];
         partial_2 <= level_2[2][24:3];
@@ -181,7 +198,7 @@ module rcb_cmul (
       assign {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);
       assign {level_6[1], level_6[0]} = carry_save(level_5[0], level_5[1], level_4[3]);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[1]) begin
         sum_2 <= level_6[0][31:0];
         carry_2 <= level_6[1][32:6];
       end
@@ -189,7 +206,7 @@ module rcb_cmul (
       // STAGE 3: CARRY-PROPAGATE ADDER AND ROUNDING
       assign rounded = 20'((33'(sum_2) + {carry_2, 6'b0} + ROUND_AND_SIGNS) >> 13);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[2]) begin
         product_q <= rounded;
       end
 

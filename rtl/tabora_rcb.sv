@@ -332,6 +332,8 @@ module tabora_rcb #(
 
   rcb_cmul u_cmul (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[7:5]),
     .in_reference (attributes[4].correlate),
     .in_re        (re_stage[4]),
     .phasor_cos   (phasor_cos),
