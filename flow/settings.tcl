@@ -68,9 +68,10 @@ set cts_max_slew 50
 # The fakeram inputs ask for 50 ps of hold at every corner, which the fast corner's repair meets.
 set setup_margin 10
 set hold_margin 5
-# The routed repair leaves 10 ps of hold on every path, since the top's flat timing can read hold
-# inside the block 4 to 6 ps worse than the block alone.
-set eco_hold_margin 10
+# The routed repair leaves 12 ps of hold on every path by the flow's extraction, so that at least
+# 10 ps remain at sign-off, since the top's flat timing can read hold inside the block 4 to 6 ps
+# worse than the block alone.
+set eco_hold_margin 12
 
 # ROUTING
 set route_adjustment 0.25
