@@ -85,7 +85,7 @@ $(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $
 endef
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,scan,floorplan))
-$(eval $(call stage,pins,scan,flow/pin_order.py))
+$(eval $(call stage,pins,scan,flow/pin_order.py flow/pin_positions.txt))
 $(eval $(call stage,grid,pins))
 $(eval $(call stage,global_place,grid))
 $(eval $(call stage,scan_chains,global_place))

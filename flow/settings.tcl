@@ -23,6 +23,7 @@ set pin_channel 8.0                ;# from a bank's pin edge to the next bank
 set centre_gap 32.0                ;# between the pin edges of the reference and state macros
 
 # PINS
+set pin_positions flow/pin_positions.txt   ;# frozen at release 1.0; empty places the pins by edge region
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_keepout 4.0
