@@ -45,7 +45,19 @@ foreach port [get_ports *] {
       if {$direction eq "input"} {
         set end [lindex [find_timing_paths -${edge}_from $port -path_delay $delay] 0]
       } else {
-        set end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+        # An output driven through logic from several registers has a credit for each of them.
+        # The path kept is the one with the least slack once its credit is taken off, which is
+        # the one that the model, with no credit, shows as the worst.
+        set end ""
+        set sign [expr {$delay eq "max" ? 1 : -1}]
+        foreach path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 50 \
+                        -endpoint_path_count 50 -unique_paths_to_endpoint] {
+          set bare [expr {[$path slack] - $sign * [$path crpr]}]
+          if {$end eq "" || $bare < $least} {
+            set end $path
+            set least $bare
+          }
+        }
       }
       if {$end eq ""} {
         lappend line - - -
