@@ -207,7 +207,7 @@ check-floorplan: $(STAMP_DIR)/detail_place
 
 # The check must reject a layout in which one stream input has moved to the west edge.
 check-floorplan-demo: $(STAMP_DIR)/detail_place
-	awk '/- s_axis_tvalid \+ NET/ {moved = 1} moved && /PLACED/ {sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEW]+/, "( 12 40000 ) N"); moved = 0} {print}' \
+	awk '/- s_axis_tvalid \+ NET/ {moved = 1} moved && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEW]+/, "( 12 40000 ) N"); moved = 0} {print}' \
 	  $(PLACED_DEF) > $(PNR_DIR)/moved_pin.def
 	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/moved_pin.def
 
