@@ -4,7 +4,8 @@ Tabora-RCB design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. The table keeps each fault that held,
 with the fix that went into the specification and the test or run that
-covers it. A second set of cases (R2) came from a later reading of the plan.
+covers it. A second set of cases (R2) came from a later reading of the plan,
+and a third (R3) from a review of release 1.1's clock gating.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -122,3 +123,41 @@ Bench runs are named by their ``+test`` value.
        was never built.
      - run ``workload`` (``estimate_latency_cycles`` 59), and the exact
        59-cycle check in every run without input stalls
+   * - R3-1
+     - The plan fed each macro's gate from one level above the leaf buffer
+       nearest to the macro pin, without saying which tree. The leaves
+       nearest a bank's clock pin clock its command data and write-back
+       entries, which are themselves gated now. A gate fed from such a
+       branch clocks the bank only when that entry loads, so reads, writes
+       and drains are lost. ``u_ref`` fed from a multiplier stage's branch
+       misses every edge behind a bubble.
+     - high
+     - Only leaves whose path to ``clk`` runs through buffers alone count,
+       and the feed is found by walking up through buffers from such a
+       leaf. The flow already chose leaves this way, and the specification
+       now says so. The stage stops when a macro pin is not driven by a
+       gate of its own or a gate drives anything else.
+     - the clock tree stage's log, whose every feed net is a buffer output
+       of the ``clk`` tree, and the macro pin arrivals of runs 013 and 019
+   * - R3-2
+     - A BUFx4 beside the leaf drives the macro clock pin (25 fF) and its
+       wire: about 80 ps of slew at SS and 52 ps at TT, above the tree's
+       50 ps aim.
+     - low
+     - None. Release 1.0 drove the macro pins through the same BUFx4 beside
+       the leaf (88 ps at SS) and met every timing and electrical check.
+       The sign-off's 60 ps clock slew limit applies to register clock
+       pins, which stay under 40 ps, and the macros' timing views are
+       typical-only estimates either way.
+     - sign-off checks ``electrical`` and ``clocks``, run 019
+   * - R3-3
+     - With every beat streaming, at least 2.2 macro clock pins toggle in
+       each cycle, so gating can remove at most 29 mW and the workload
+       could not read under about 72 mW. The reported 67 mW must include
+       idle cycles.
+     - low
+     - None in the design. The sign-off's power averages the whole
+       workload run, whose lanes carry a beat on 47% of the cycles and
+       whose banks are enabled on 17%, as in release 1.0. The Power
+       section now states those duties with the figures.
+     - run 019 power report
