@@ -553,8 +553,26 @@ two-flop synchronizer, and address, write data, write enable and read data
 are held stable while the handshake qualifies them.
 
 Clock gates (``rcb_icg``, with their test enable on ``scan_en``) gate the
-context table rows, the ramp entries, the correlation entries and idle
-pipeline stages.
+context table rows, the ramp entries, the correlation entries, idle pipeline
+stages, each bank's command data and write-back buffer entries, and the
+multiplier stages. A bank register group's gate is enabled by exactly the
+condition under which the group loads, so each register takes the same
+values in the same cycles as with a load enable. The multiplier stages are
+enabled by the pipeline valid of the beat entering them (I+5 to I+7), so in
+a cycle without a beat they hold rather than load. The accumulators and the
+correlation lane sum take the products only with a valid beat at I+7, so no
+port can see the difference.
+
+Every macro clock pin has a gate of its own in the macro's wrapper, enabled
+by that pin's access: ``ce_in`` for each 256x64 SRAM, the read enable for the
+register file's ``rclk`` and the write enable for its ``wclk``. The enable
+still reaches the macro's own enable pin. A gated cycle is therefore one in
+which the macro would neither read nor write, and in such a cycle the macro
+keeps its contents and its read data holds, exactly as it does on an edge
+with its enable low. The gates change no value that a macro stores or
+shows, so the function is that of ungated macros. They exist because the
+macros' timing views charge the clock pin's energy on every edge, enabled or
+not (section Power).
 
 Full scan uses eight chains. Chains 0 to 6 hold the core domain and chain 7
 the ``cfg_clk`` domain, so no chain mixes clocks and none ends on a
@@ -616,6 +634,11 @@ flops are swapped after the floorplan.
   meet there.
 - The output buffer sits above the south pins in the centre. The register
   port and the clock and reset entry sit at the west edge.
+- The stream pins take the middle of the north and south edges, between the
+  pin channels of the two lanes' nearest banks, and the clock and register
+  pins the west edge above the banks. From release 1.1 on, every signal pin
+  stays at the layer, centre and size of release 1.0's abstract, so that a
+  top built for 1.0 still meets the pins (``flow/pin_positions.txt``).
 - Signals use M1 to M7. M8 and M9 carry only power, and the block's supply
   pins are on M9. Macros have M5 straps over their M4 supply pins.
 
@@ -647,13 +670,19 @@ Clock tree
 
 ``clk`` enters at the west edge and is built by the tree builder from LVT
 buffers (BUFx4 to BUFx24) with its wires estimated on M5, a skew target of
-30 ps and a slew target of 50 ps. The macros' clock pins are taken off the
+30 ps and a slew target of 50 ps. The macros' clock gates are taken off the
 net before the tree is built, so that the builder does not put them on a
-macro tree of their own; afterwards each macro gets its own buffer, placed
-beside the nearest leaf buffer that clocks flops and driven from that
-leaf's net. Clock-gate rows hang on the tree like flops. The routed tree
-has about 350 ps of insertion delay and 32 ps of skew at the slow corner
-(run 007).
+macro tree of their own. Afterwards each gate is placed beside the leaf
+buffer nearest to its macro pin, with a BUFx4 after it that drives the pin.
+Only leaves whose path to ``clk`` runs through buffers alone count, so that
+no gate is fed from a branch behind another gate. A gate is slower than a
+buffer, so it is fed from the net one level above that leaf's input, which
+keeps the macro pin's clock close to that of the flops around it. Each of
+the eleven macro clock pins has its own gate and branch, and the stage stops
+if a macro pin is not driven by a gate of its own. Clock-gate rows hang on the
+tree like flops. In release 1.1 the routed tree reaches its latest clock
+pin 322 ps after the clock port and has 34 ps of skew at the slow corner
+(run 019).
 
 Timing budget
 -------------
@@ -677,6 +706,55 @@ about 8 ps at sign-off.
 Power
 -----
 
-Macros count 5 mW each (256x64) and 1 mW (32x46), 46 mW in all. Static IR
-drop stays within 3% per rail at the workload's power. Flops and clock
-buffers are LVT or RVT, and SLVT cells stay under 35% of the cells.
+Macros count 5 mW each (256x64) and 1 mW (32x46), 46 mW in all, on top of
+what their timing views state. Static IR drop stays within 3% per rail at the
+workload's power. Flops and clock buffers are LVT or RVT, and SLVT cells stay
+under 35% of the cells. Release 1.1 holds the workload's power to 80 mW, a
+goal of the sign-off configuration.
+
+The power is the sign-off's, at the typical corner, averaged over the whole
+workload run of the bench. In that run the lanes carry a beat on 47% of the
+cycles, each bank is enabled on 17%, the reference store on 8%, and the
+register file's read and write ports on 2.3% and 1.5%. The macros' timing
+views charge 1.345 pJ on each edge of a clock pin, enabled or not, which was
+37.7 mW of release 1.0's 101.5 mW. The macro clock gates (section Clocks and
+test) leave 6.4 mW of it. The standard cells draw 3.8 mW less, most of it
+at the gated bank and multiplier registers and the leaf buffers that
+clocked them.
+
+The table gives the power by unit from the sign-off's instance power report
+(``scripts/power_by_unit.py``). Registers and clock gates carry their unit's
+name after synthesis, and every other cell counts with the unit that most of
+its loads belong to, so a unit's figure includes the logic and repair
+buffers in front of its registers. ``tabora_rcb`` is the top level's own
+pipeline registers and reset synchronizers. Clock buffers and the macros are
+counted apart, and the macros' counted figure is added last. Run 012 is
+release 1.0 and run 019 release 1.1.
+
+====================================  ============  ============
+Unit                                  Run 012 (mW)  Run 019 (mW)
+====================================  ============  ============
+``u_in``                                      1.12          1.11
+``u_table``                                   0.11          0.11
+``u_phasor``                                  0.85          0.82
+``u_cmul``                                    3.52          3.00
+``u_corr``                                    0.39          0.35
+``u_drift``                                   0.33          0.32
+``u_acc0``                                    2.59          1.49
+``u_acc1``                                    2.41          1.47
+``u_out``                                     1.07          1.08
+``u_regport``                                 0.01          0.01
+``tabora_rcb``                                1.02          0.92
+clock tree                                    4.33          3.23
+standard cells                               17.75         13.93
+accumulation banks, timing views             27.56          5.71
+reference store, timing views                 3.43          0.39
+register file, timing views                   6.74          0.26
+macros, counted figure                       46.00         46.00
+total                                       101.48         66.28
+====================================  ============  ============
+
+The 276 clock gates draw 0.33 mW of their own. Of the clock tree's 3.2 mW,
+the 1,596 leaf buffers draw 2.7 mW and the 184 buffers above them 0.5 mW, so
+a shallower trunk would save little and would move the insertion that the
+top balances to (run 015).
