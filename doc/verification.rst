@@ -106,6 +106,34 @@ were each examined:
 These are weaknesses of the draw rather than of the bench, but a new
 survivor would fail the bar, so they are kept listed here.
 
+Clock gating in release 1.1
+---------------------------
+
+Release 1.1 gates the macro clock pins, the banks' command data and
+write-back buffer entries, and the multiplier stages (the specification's
+section Clocks and test). The bench and its cases did not change. On the
+final RTL the eleven runs passed in both simulators, lines and branches
+stayed at 100%, and the mutant draw caught 26 of 30 and 20 of 20 in control
+logic, as before the change, with the same four survivors. The draw moved
+with the changed lines. Two of its mutants fell in the new gating, a bank
+buffer gate's clock stuck at 0 and the read request stuck at 1 in a command
+data gate's enable, and the bench caught both.
+
+- The bank registers were checked against release 1.0 register by
+  register. The equivalence check of ``rcb_acc`` alone, 1.0's RTL against the
+  new netlist, passed, and failed as it should once the drain term was
+  taken out of one entry's enable.
+- The multiplier stages are not equivalent register by register, since
+  they now hold in cycles without a beat. Their only consumers, the two
+  lanes' first wing stage and the correlation lane sum, load only with a
+  valid beat at I+7, which entered the multiplier three cycles before and
+  loaded each stage on its way. The argument and the bench stand for a
+  proof. An equivalence check of the whole block against 1.0's RTL, in both
+  of the checker's sequential modes, ended undecided.
+- A gated macro edge is one on which the macro's own enable is low, and
+  the project's macro models hold both contents and read data on such an
+  edge, so the macro gates change no stored or visible value.
+
 Own checks on bad inputs
 ------------------------
 
@@ -170,8 +198,19 @@ the block has (run 010's layout):
    timing slow: FAIL
    views check: FAIL
 
+After the change that the next section's first limit describes, the same
+demonstration still failed on the release 1.1 layout, with ports off by up
+to 29.6 ps at the slow corner.
+
 Known limits
 ------------
+
+- Until release 1.1 the views check took off, for each output, the credit of
+  the block's path with the least slack. An output that logic drives from
+  two registers can have another path with a larger credit, which the model,
+  having no credit, shows as its worst. The check then failed by 8 ps on
+  views that were right (``m_axis_tvalid``, run 018). It now keeps the path
+  with the least slack once its credit is off.
 
 - Until run 009 the loop report's scan for exceptions read only the first
   line of each command that the timer writes back, and the timer breaks
