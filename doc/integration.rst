@@ -5,8 +5,8 @@ Tabora-RCB is delivered as one hardened ASAP7 block, ``tabora_rcb``. The
 baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
-Tabora-RCB interface description. Figures are from the release run (run 012)
-unless a row says otherwise.
+Tabora-RCB interface description. Figures are from the release run of
+release 1.1 (run 019) unless a row says otherwise.
 
 Views
 -----
@@ -54,12 +54,13 @@ because the models hold no such path.
 ``make views-check`` reads the block as the top will, from its LEF and each
 corner's model with that corner's hand-off constraints, and compares every
 port's setup and hold slack with the routed block's own. All 332 port
-checks agree within 1 ps at each corner once two effects are taken out,
+checks agree within 1.3 ps at each corner once two effects are taken out,
 which the top should know:
 
 - The block credits the clock path that an output register shares with the
   reference register. The model can't, so output slack read through the
-  model is up to 20 ps more pessimistic than the block's.
+  model is up to 40 ps more pessimistic than the block's at the slow corner
+  (``scan_out``) and up to 12 ps at the others.
 - A port's driver sees the extracted wire in the block and a lumped pin
   load in the model. Input hold read through the model is up to 3 ps
   optimistic. The block's hand-off margin below covers it.
@@ -73,7 +74,9 @@ stream inputs north, the stream outputs south and the clock and register
 pins west. MX swaps north and south, and MY moves the register port east.
 
 Signal pins, by edge, from the abstract of run 012 (``scripts/pin_map.py``
-prints this table from any LEF). Positions run along the edge from the
+prints this table from any LEF). Release 1.1 keeps every pin at the same
+layer and position. Its M7 pins on the south edge are 1 nm longer
+(0.070 um), which the pin placer needs for the layer's least area. Positions run along the edge from the
 die's lower left corner. Buses interleave bit by bit on the north and south
 edges, so their ranges overlap.
 
@@ -130,16 +133,24 @@ the clock edge at the block's port with a ``BUFx4_ASAP7_75t_R`` driver, in
 ps. The spread of the port registers round the mean (port skew) is the
 sign-off's figure. The top balances its tree to the mean.
 
-=======  =======  =====  =====  =====  =========
-Clock    Corner   Early  Late   Mean   Port skew
-=======  =======  =====  =====  =====  =========
-clk      slow     274.4  318.1  291.0  12.7
-clk      typical  202.6  233.2  218.6  8.8
-clk      fast     167.5  192.3  177.0  8.1
-cfg_clk  slow     60.0   74.3   64.4   2.7
-cfg_clk  typical  44.3   54.3   46.9   2.4
-cfg_clk  fast     35.9   43.7   37.4   2.3
-=======  =======  =====  =====  =====  =========
+=======  =======  =====  =====  =====  =========  ===========
+Clock    Corner   Early  Late   Mean   Port skew  Mean in 1.0
+=======  =======  =====  =====  =====  =========  ===========
+clk      slow     271.2  321.5  292.5  8.7        291.0
+clk      typical  203.6  240.8  218.8  9.4        218.6
+clk      fast     166.1  190.3  176.9  10.6       177.0
+cfg_clk  slow     76.4   92.0   84.5   1.4        64.4
+cfg_clk  typical  56.1   67.0   62.0   1.6        46.9
+cfg_clk  fast     44.9   53.4   49.6   1.5        37.4
+=======  =======  =====  =====  =====  =========  ===========
+
+``clk``'s mean is within 1.5 ps of release 1.0's at every corner.
+``cfg_clk``'s is 12.2 to 20.1 ps later, because the tree builder gave the
+register port three levels of buffers in place of two (run 017). A top built
+for 1.0 must rebalance ``cfg_clk`` to the means above. Until it does, its
+register port inputs lose 12.2 ps of hold at the fast corner, from the
+24.8 ps that the block's worst register input keeps, and its register
+outputs up to 20.1 ps of their 2.5 ns for setup.
 
 Port timing
 -----------
@@ -153,8 +164,8 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 Every path from an input port and to an output port keeps at least 8 ps of
 hold slack at the fast corner, so that the block's hold holds inside the
 top's flat timing, which can read 4 to 6 ps worse than the block alone. In
-run 012 the least was 19.7 ps (``cfg_wdata[24]``) at sign-off, and the
-block's own paths kept at least 10.3 ps.
+run 019 the least was 23.6 ps (``scan_in[6]``) on the sign-off's
+extraction, and the block's own paths kept at least 10.7 ps.
 
 Scan
 ----
@@ -170,8 +181,8 @@ Chain  Clock      Flops
 1      clk        2,182
 2      clk        2,182
 3      clk        2,182
-4      clk        2,183
-5      clk        2,182
+4      clk        2,182
+5      clk        2,183
 6      clk        2,182
 7      cfg_clk    73
 =====  =========  ======
@@ -190,11 +201,18 @@ x = 10.56 + 10.8k um (k = 0 to 30). The top's grid joins them with M9 straps
 of the same pitch and offsets running over the block, or with bumps on them.
 The block uses M8 and M9 for its own grid, so the top can't join it on M8.
 
-The block's own static drop in run 012 was 1.38% (``VSS``, at the register
-file macro), fed over its M9 pin shapes as ideal supplies. Of the 3% limit,
-1.6% is left for the top's grid down to those pins. The figure rests on the
-macros' counted power (5 mW for each 256x64 and 1 mW for the 32x46, beside
-what their typical-only Liberty states) and is an estimate.
+The block draws 66.3 mW on the bench's workload at the typical corner (run
+019), 265 mW for the four copies. 46 mW of it is the macros' counted power
+(5 mW for each 256x64 and 1 mW for the 32x46) and 6.4 mW their own timing
+views' power, both estimates. In release 1.0 the block drew 101.5 mW, and
+the specification's section Power gives both by unit.
+
+The block's own static drop in run 019 was 0.59% (``VDD``, at a clock
+buffer in the centre), fed over its M9 pin shapes as ideal supplies. Of the
+3% limit, 2.4% is left for the top's grid down to those pins. Release 1.0
+dropped 1.38% at the register file macro, whose clock power the macro clock
+gates took away. The figure rests on the macros' counted power and is an
+estimate.
 
 Layout standing
 ---------------
