@@ -5,7 +5,8 @@ We keep one row per run that decided something, failed ones included. Slack is a
 corner for setup and at the fast corner for hold, in ps, from the flow's own timing at the
 stage reached unless the row says sign-off. ``signoff.csv`` holds the figures of the recorded
 run. Area is the cell and macro area in um2. DRC counts the router's violations, or the
-sign-off DRC markers where sign-off ran.
+sign-off DRC markers where sign-off ran. Runs 013, 014, 015 and 017 ran only some of the
+sign-off checks, which their records name.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -22,6 +23,13 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 010  `Recorded sign-off after closure`_  sign-off      +32.5  0      +5.3   0         0    16833
 011  `First release run`_                sign-off      +32.5  0      +5.3   0         0    16833
 012  `Release 1.0`_                      sign-off      +32.5  0      +10.3  0         0    16897
+013  `Macro clock gates`_                sign-off      +19.3  0      +11.1  0         0    n/a
+014  `Gated bank and multiplier regs`_   sign-off      +26.5  0      +9.3   0         0    n/a
+015  `Clock tree trials`_                sign-off      n/a    n/a    n/a    0         0    n/a
+016  `Release candidate, moved pins`_    sign-off      +26.5  0      +10.6  0         0    16790
+017  `Frozen pins`_                      sign-off      +27.6  0      +10.7  0         0    n/a
+018  `Views check on two registers`_     sign-off      +27.6  0      +10.7  0         0    16750
+019  `Release 1.1`_                      sign-off      +27.6  0      +10.7  0         0    16750
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -36,3 +44,10 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Recorded sign-off after closure: 010-recorded-closure.rst
 .. _First release run: 011-first-release.rst
 .. _Release 1.0: 012-release.rst
+.. _Macro clock gates: 013-macro-clock-gates.rst
+.. _Gated bank and multiplier regs: 014-gated-registers.rst
+.. _Clock tree trials: 015-tree-trials.rst
+.. _Release candidate, moved pins: 016-release-candidate.rst
+.. _Frozen pins: 017-frozen-pins.rst
+.. _Views check on two registers: 018-views-check.rst
+.. _Release 1.1: 019-release.rst

@@ -6,7 +6,7 @@ coverage-enhanced users, estimates each repetition's phase and frequency drift
 against the first repetition's DMRS, derotates the data and accumulates it
 coherently, and streams the combined REs to the demapper on the last
 repetition. It is hardened as one flat ASAP7 block at 1228.8 MHz, with about
-48,000 cells and ten SRAM macros, taking two REs every cycle. The baseband
+46,000 cells and ten SRAM macros, taking two REs every cycle. The baseband
 places four copies, one per 100 MHz carrier.
 
 ![Placed and routed tabora_rcb, cells coloured by unit](doc/layout.png)
@@ -17,7 +17,7 @@ carry no unit name after synthesis and are left out). Lane 0's four accumulation
 end of the south edge and lane 1's at the east end, with the reference store
 and the tracking-state register file in the centre. The stream pins are in
 the middle of the north and south edges, the clock and register pins on the
-west edge. Picture made by `flow/pictures.tcl` from the layout of run 012;
+west edge. Picture made by `flow/pictures.tcl` from the layout of run 019, and
 `doc/layout_routed.png` shows the same layout with its routing.
 
 | Unit | Colour | Cells coloured |
@@ -25,65 +25,99 @@ west edge. Picture made by `flow/pictures.tcl` from the layout of run 012;
 | `u_in` | yellow | 881 |
 | `u_table` | orange | 1,847 |
 | `u_phasor` | magenta | 1,538 |
-| `u_cmul` | pink | 916 |
+| `u_cmul` | pink | 918 |
 | `u_corr` | red | 1,972 |
-| `u_drift` | cyan | 1,310 |
-| `u_acc0` | green | 1,698 |
-| `u_acc1` | lime | 1,565 |
+| `u_drift` | cyan | 1,312 |
+| `u_acc0` | green | 1,714 |
+| `u_acc1` | lime | 1,581 |
 | `u_out` | blue | 3,078 |
 | `u_regport` | turquoise | 113 |
 
 ## Targets and results
 
-Figures are from run 012 (Runs, Release 1.0): `make signoff RUN=012` in a fresh clone of
-commit `0379050` with an empty build folder, which rebuilt every stage and the views and
+Figures are from run 019 (Runs, Release 1.1): `make signoff RUN=019` in a fresh clone of
+commit `76cc326` with an empty build folder, which rebuilt every stage and the views and
 gave SIGNOFF PASS, followed by `signoff run --release` on the same build, which passed with
 nothing open. Paths through the macros rest on their typical-only timing views and are
 estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +32.5 ps | run 012 |
-| Hold, FF (and SS, TT) | slack at least 0 | +10.3 ps (FF) | run 012 |
-| Hold at the ports, FF | at least 8 ps (hand-off margin) | +19.7 ps at sign-off, +22.0 ps in the layout report | run 012, layout report |
-| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 012 |
-| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 012, scan shift check |
-| Context register file loop | single cycle, no exception, slack at least 0 | setup +36.4 ps (SS), hold +13.2 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 012 layout |
-| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim`, run 012 |
-| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 012 |
-| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 012 |
-| Size | about 50,000 cells | 48,073 after synthesis | run 012 |
-| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 012 |
-| Utilization | 54% at the start | 53.7% at floorplan, 58.0% routed | run 012 |
-| SLVT share | at most 35% of cells | 4.0% of 60,045 cells | threshold report, run 012 |
-| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 012 |
-| Static IR drop | at most 3% per rail | 1.38% (VSS), 1.23% (VDD) | run 012 |
-| Clock slew at TT | at most 60 ps | 34.8 ps | run 012 |
-| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 012 |
-| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 012 |
-| Power on the workload | | 101.5 mW, of which macros are an estimate | run 012 |
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +27.6 ps | run 019 |
+| Hold, FF (and SS, TT) | slack at least 0, 10 ps kept inside the block | +10.7 ps (FF) | run 019 |
+| Hold at the ports, FF | at least 8 ps (hand-off margin) | +23.6 ps on the sign-off's extraction, +24.8 ps in the layout report | run 019, layout report |
+| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 019 |
+| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 019, scan shift check |
+| Context register file loop | single cycle, no exception, slack at least 0 | setup +40.6 ps (SS), hold +12.5 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 019 layout |
+| Control outputs after reset | never unknown in four-state simulation | none unknown in all eleven runs | `make sim`, run 019 |
+| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 019 |
+| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 019 |
+| Size | about 50,000 cells | 45,887 after synthesis | run 019 |
+| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 019 |
+| Utilization | 54% at the start | 52.9% at floorplan, 58.0% routed | run 019 |
+| SLVT share | at most 35% of cells | 4.1% of 58,840 cells | threshold report, run 019 |
+| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 019 |
+| Static IR drop | at most 3% per rail | 0.59% (VDD), 0.56% (VSS) | run 019 |
+| Clock slew at TT | at most 60 ps | 35.4 ps | run 019 |
+| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 019 |
+| Hand-off views | match the block's timing | every port within 1.3 ps at each corner | views check, run 019 |
+| Power on the workload | at most 80 mW (release 1.1) | 66.3 mW (101.5 mW in release 1.0), of which macros are an estimate | run 019 |
+
+The workload's power by unit, from the sign-off's instance power report
+(`scripts/power_by_unit.py`, with the specification's section Power saying how
+cells are counted). The macros' own figures are those of their timing views,
+and the counted figure is the one that the specification adds for each macro.
+
+| Unit | Run 012, release 1.0 (mW) | Run 019, release 1.1 (mW) |
+|---|---:|---:|
+| `u_in` | 1.12 | 1.11 |
+| `u_table` | 0.11 | 0.11 |
+| `u_phasor` | 0.85 | 0.82 |
+| `u_cmul` | 3.52 | 3.00 |
+| `u_corr` | 0.39 | 0.35 |
+| `u_drift` | 0.33 | 0.32 |
+| `u_acc0` | 2.59 | 1.49 |
+| `u_acc1` | 2.41 | 1.47 |
+| `u_out` | 1.07 | 1.08 |
+| `u_regport` | 0.01 | 0.01 |
+| `tabora_rcb` | 1.02 | 0.92 |
+| clock tree | 4.33 | 3.23 |
+| standard cells | 17.75 | 13.93 |
+| accumulation banks, timing views | 27.56 | 5.71 |
+| reference store, timing views | 3.43 | 0.39 |
+| register file, timing views | 6.74 | 0.26 |
+| macros, counted figure | 46.00 | 46.00 |
+| total | 101.48 | 66.28 |
 
 ## Status
 
-**Released as 1.0 and signed off.** Run 012 gave SIGNOFF PASS at the block's one level from a
-clean checkout of commit `0379050`, `signoff run --release` passed on the same build, and
+**Released as 1.1 and signed off.** Run 019 gave SIGNOFF PASS at the block's one level from a
+clean checkout of commit `76cc326`, `signoff run --release` passed on the same build, and
 the project's own checks passed on the same layout: the loop report at both corners, scan
 shift, the four-state bench runs, the threshold share, the layout report, the floorplan and
 chain check and the views check. The block is one level, so its sign-off timing is the flat
-timing. The Tabora-RCB 1.0 release note says what 1.0 holds and what it rests on.
+timing. The Tabora-RCB 1.1 release note says what changed from 1.0 and why, and the 1.0
+release note what 1.0 holds and what it rests on.
 
-- RTL freeze is at commit `1d88213`, the last change of logic. The only later RTL change,
-  `ce6f177`, removed a stale comment found in review.
-- The outline is frozen at a core of 341.334 x 85.32 um with a 2.16 um margin.
-- `signoff/pending` is empty. The sign-off's cell figure of 100,000 is twice the size estimate
-  on purpose; the specification's section Parameters and sizes says what it bounds.
-- The mutant check passes exactly at its bar (26 of 30). Its four survivors are explained in
-  the Tabora-RCB verification note, section Results.
+- RTL freeze was at commit `1d88213` for release 1.0. For release 1.1 the logic changed after
+  freeze, because run 012's power report showed the macros' clock pins and about 2,600
+  free-running bank and multiplier flops drawing power in idle cycles: `baa983c` gates the
+  macro clocks, `90744ec` the bank registers and `0099915` the multiplier stages, the last
+  change of logic. The function did not change.
+- The outline is frozen at a core of 341.334 x 85.32 um with a 2.16 um margin, and since
+  release 1.1 the pins at release 1.0's positions.
+- Release 1.1 changes the interface in one figure: `cfg_clk`'s insertion at the register
+  port's flops is 12 to 20 ps later than in 1.0. The top rebalances `cfg_clk` to the new
+  figures in the Tabora-RCB integration notes, section Clocks and resets.
+- `signoff/pending` is empty, and the bench lists no open item. The sign-off's cell figure of 100,000 is twice
+  the size estimate on purpose; the specification's section Parameters and sizes says what it
+  bounds.
+- The mutant check passes exactly at its bar (26 of 30), with the four survivors of 1.0, which
+  the Tabora-RCB verification note explains in its section Results.
 - The sign-off DRC reads a sample of the die (63 of 315 windows of 10 um), as it does for every
-  block of this size. Three different draws on the released layout (the default seed and seeds
-  1 and 2, run 012) were clean.
+  block of this size. The whole die was not checked.
 - Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
-  black boxes (the release note's section Estimates).
+  black boxes (the 1.0 release note's section Estimates).
 
 ## Building and testing
 
