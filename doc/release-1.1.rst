@@ -57,7 +57,7 @@ Unit                                  Run 012 (mW)  Run 019 (mW)
 ``u_regport``                                 0.01          0.01
 ``tabora_rcb``                                1.02          0.92
 clock tree                                    4.33          3.23
-standard cells                               17.75         13.93
+standard cells, rows above                   17.75         13.93
 accumulation banks, timing views             27.56          5.71
 reference store, timing views                 3.43          0.39
 register file, timing views                   6.74          0.26

@@ -114,5 +114,6 @@ Port register skew (SS)     12.7 ps    8.7 ps
 Mutants caught              26 of 30   26 of 30
 ==========================  =========  =========
 
-Not run: scan capture and ATPG, DRC over the whole die, and any timing, DRC or LVS of the
-baseband top.
+A second draw of the DRC sample on the same build (``--only drc --seed 1``) passed as well, so
+two different samples of 63 windows were clean. Not run: scan capture and ATPG, DRC over the
+whole die, and any timing, DRC or LVS of the baseband top.

@@ -122,7 +122,7 @@ def main():
         columns.append((name, *power_by_unit(netlist, report)))
 
     rows = [(unit, [column[1][unit] for column in columns]) for unit in UNITS + [TOP, "clock tree"]]
-    rows.append(("standard cells", [sum(column[1].values()) for column in columns]))
+    rows.append(("standard cells, rows above", [sum(column[1].values()) for column in columns]))
     for kind in ("accumulation banks", "reference store", "register file"):
         rows.append((f"{kind}, timing views", [column[2][kind] for column in columns]))
     rows.append(("macros, counted figure", [column[3] for column in columns]))

@@ -82,7 +82,7 @@ and the counted figure is the one that the specification adds for each macro.
 | `u_regport` | 0.01 | 0.01 |
 | `tabora_rcb` | 1.02 | 0.92 |
 | clock tree | 4.33 | 3.23 |
-| standard cells | 17.75 | 13.93 |
+| standard cells, rows above | 17.75 | 13.93 |
 | accumulation banks, timing views | 27.56 | 5.71 |
 | reference store, timing views | 3.43 | 0.39 |
 | register file, timing views | 6.74 | 0.26 |
@@ -109,13 +109,14 @@ release note what 1.0 holds and what it rests on.
 - Release 1.1 changes the interface in one figure: `cfg_clk`'s insertion at the register
   port's flops is 12 to 20 ps later than in 1.0. The top rebalances `cfg_clk` to the new
   figures in the Tabora-RCB integration notes, section Clocks and resets.
-- `signoff/pending` is empty, and the bench lists no open item. The sign-off's cell figure of 100,000 is twice
-  the size estimate on purpose; the specification's section Parameters and sizes says what it
-  bounds.
+- `signoff/pending` is empty, and the bench lists no open item. The sign-off's cell figure of
+  100,000 is twice the size estimate on purpose, and the specification's section Parameters and
+  sizes says what it bounds.
 - The mutant check passes exactly at its bar (26 of 30), with the four survivors of 1.0, which
   the Tabora-RCB verification note explains in its section Results.
 - The sign-off DRC reads a sample of the die (63 of 315 windows of 10 um), as it does for every
-  block of this size. The whole die was not checked.
+  block of this size. Two different draws on the released layout (the default seed and seed 1,
+  run 019) were clean, and the whole die was not checked.
 - Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
   black boxes (the 1.0 release note's section Estimates).
 
