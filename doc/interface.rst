@@ -373,6 +373,13 @@ and to ``INFO`` are ignored and set no status.
      - ``config``: a write to an enabled context was ignored
      - read, write 1 to clear
      - 0
+   * -
+     -
+     - 3
+     - ``pilot``: a DMRS beat whose symbol is neither ``dmrs1`` nor ``dmrs2``
+       was dropped (release 1.2)
+     - read, write 1 to clear
+     - 0
    * - ``0x802``
      - ``DROP_COUNT``
      - 15:0
@@ -395,6 +402,22 @@ enabled:
 
 Beats for a disabled context are dropped, set ``dropped`` and count in
 ``DROP_COUNT``.
+
+Pilot check
+~~~~~~~~~~~
+
+From release 1.2 a beat with the ``dmrs`` flag set whose symbol equals neither
+its context's ``dmrs1`` nor its ``dmrs2`` is a pilot error. It is dropped,
+sets ``pilot`` and counts in ``DROP_COUNT``, exactly as an out-of-range beat
+does. A beat that is also for a disabled context, or also out of range, sets
+only ``dropped`` or ``range`` and counts once. Data beats are not checked. The
+estimate hold still follows every DMRS beat accepted at the pins, dropped or
+not, and a context whose DMRS beats in a symbol were all dropped gets no
+estimator update from that symbol.
+
+Release 1.1 has no pilot check. It takes any DMRS beat whose symbol is not
+``dmrs1`` as a ``dmrs2`` beat, so a third DMRS symbol runs the drift loop
+twice in one repetition, and its ``STATUS`` bit 3 reads as zero.
 
 Where requests meet
 -------------------
@@ -434,6 +457,23 @@ Where requests meet
      - dropped, ``dropped`` set, counted
    * - a beat whose subcarrier lies outside its context's allocation
      - dropped, ``range`` set, counted
+   * - a DMRS beat whose symbol is neither ``dmrs1`` nor ``dmrs2`` (release
+       1.2)
+     - dropped, ``pilot`` set, counted
+   * - such a beat that is also for a disabled context (release 1.2)
+     - dropped, only ``dropped`` set, counted once
+   * - such a beat that is also outside its context's allocation (release
+       1.2)
+     - dropped, only ``range`` set, counted once
+   * - a third DMRS symbol of a context, before or after its ``dmrs2``
+       symbol (release 1.2)
+     - each beat is judged by its own symbol: the third symbol's beats are
+       pilot errors, and the ``dmrs2`` beats are processed and update the
+       drift once
+   * - a ``STATUS`` read requested in the first cycle after a reset ends
+     - after a core reset every bit reads zero, ``pilot`` included. A
+       register-port reset does not reset ``STATUS``, so the bits set before
+       it still read
    * - a beat dropped while the counter is at 65535
      - the counter stays at 65535
    * - a ``STATUS`` clear in the cycle a new error occurs
