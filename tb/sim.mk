@@ -2,10 +2,10 @@ include tools/simulator.mk
 
 # TESTBENCH
 TB_TOP := tabora_rcb_tb
-TB_FILES := tb/tabora_rcb_tb.sv
+TB_FILES ?= tb/tabora_rcb_tb.sv
 TB_PERIOD_NS := 0.8138
 TB_RUNS := workload backpressure bubbles core_reset cfg_reset regport errors review wrap_carrier \
-  saturation ctx_write
+  saturation ctx_write $(ECO_RUNS)
 TB_ARGS ?=
 
 # The clock gate cell comes from the library in sign-off, and from this model in our own runs.
@@ -13,7 +13,7 @@ TB_CELL_MODELS := tb/cells/ICGx2_ASAP7_75t_R.sv
 TB_SOURCES = $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES)) $(MACRO_MODELS) \
   $(TB_CELL_MODELS) $(TB_FILES)
 
-SIM_DIR := $(BUILD_ROOT)/sim
+SIM_DIR ?= $(BUILD_ROOT)/sim
 FOUR_STATE_DIR := $(SIM_DIR)/four_state
 TWO_STATE_DIR := $(SIM_DIR)/two_state
 TWO_STATE_BUILD := $(TWO_STATE_DIR)/build
