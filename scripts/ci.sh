@@ -27,10 +27,18 @@ regenerate_cases() {
   python3 model/gen_cases.py --output build/ci/cases && diff -r tests/cases build/ci/cases
 }
 
+# The pilot check's patches are applied to a copy, whose bench, coverage and mutants are judged
+# by the ECO's own configuration.
+pilot_function() {
+  make pilot-source && \
+    signoff run signoff/tabora_rcb_pilot.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-pilot
+}
+
 step model python3 -m pytest -q model
 step cases regenerate_cases
 step banks python3 model/bank_analysis.py
 step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step pilot-function pilot_function
 step flow make ci-flow
 
 [ -z "$failures" ] || echo "failed steps:$failures"
