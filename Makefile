@@ -255,8 +255,10 @@ PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
 
+# The ECO has no placement stage of its own, so its check reads the final layout.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(FROZEN_FLOW_DIR)/pnr/scan.def --settings flow/settings.tcl
-check-floorplan: $(STAMP_DIR)/detail_place
+CHECKED_STAGE := $(if $(filter pilot,$(ECO)),final,detail_place)
+check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge.
