@@ -333,7 +333,7 @@ layout-report-demo: $(STAMP_DIR)/final
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
 # Release 1.1 is signed off on its own layout first, then the ECO on its own.
-SIGNOFF_CHECKS := sim loop-report scan-shift threshold-report layout-report check-floorplan views-check
+SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \

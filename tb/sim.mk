@@ -49,3 +49,21 @@ $(TWO_STATE_BUILD)/stamp: $(TB_SOURCES) tb/sim.mk | $(TWO_STATE_DIR)
 $(addprefix sim-two-state-,$(TB_RUNS)): sim-two-state-%: $(TWO_STATE_BUILD)/stamp
 	@$(call RUN_TWO_STATE_BENCH,$(TB_TOP),$(TWO_STATE_BUILD)) $(call tb_plusargs,$*) > $(TWO_STATE_DIR)/$*.log 2>&1; \
 	  $(call tb_verdict,$(TWO_STATE_DIR)/$*.log,$*)
+
+# FOUR-STATE RUNS OF THE FINAL NETLIST
+# The routed netlist runs with cell models written from the typical Liberty functions, as in the
+# scan shift check, and with scan_en held low by the bench.
+NETLIST_SIM_DIR := $(SIM_DIR)/final_netlist
+NETLIST_CELLS := $(NETLIST_SIM_DIR)/cells.v
+NETLIST_SOURCES = $(NETLIST_CELLS) $(MACRO_MODELS) $(PNR_DIR)/final.v $(TB_FILES)
+
+.PHONY: sim-netlist $(addprefix sim-netlist-,$(TB_RUNS))
+sim-netlist: $(addprefix sim-netlist-,$(TB_RUNS))
+
+$(NETLIST_CELLS): $(STAMP_DIR)/final scripts/netlist_cells.py scripts/scan_shift.py
+	mkdir -p $(NETLIST_SIM_DIR)
+	python3 scripts/netlist_cells.py --netlist $(PNR_DIR)/final.v --libs $(TYPICAL_LIBS) --macros $(MACRO_MODELS) --out $@
+
+$(addprefix sim-netlist-,$(TB_RUNS)): sim-netlist-%: $(NETLIST_CELLS)
+	@$(call SIMULATE_BENCH,$(TB_TOP),$(NETLIST_SOURCES),$(call tb_plusargs,$*)) > $(NETLIST_SIM_DIR)/$*.log 2>&1; \
+	  $(call tb_verdict,$(NETLIST_SIM_DIR)/$*.log,$*)

@@ -138,6 +138,7 @@ Other targets:
 |---|---|
 | `make sim` | every bench run in the four-state simulator |
 | `make sim-two-state` | every bench run in Verilator |
+| `make sim-netlist` | every bench run in the four-state simulator on the routed netlist |
 | `make synth`, `make place`, `make route`, `make final` | the layout flow up to that stage |
 | `make views RUN=NNN` | GDS, LEF, both netlists, per-corner Liberty and hand-off SDC, SPEF and a manifest for integration |
 | `make views-check` | reads the block from its LEF and models as the top will and compares each port's timing |
