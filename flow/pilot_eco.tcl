@@ -445,7 +445,7 @@ report_worst_slack -max
 report_worst_slack -min
 if {[llength $short]} { fail "[llength $short] pins of the change miss setup or 10 ps of hold, such as [lindex $short 0]" }
 set file [open $report_dir/pilot_eco.nets.rpt w]
-puts $file [join [lsort $rerouted] \n]
+puts $file [join [lsort -unique $rerouted] \n]
 close $file
 
 check_supplies

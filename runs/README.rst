@@ -6,7 +6,8 @@ corner for setup and at the fast corner for hold, in ps, from the flow's own tim
 stage reached unless the row says sign-off. ``signoff.csv`` holds the figures of the recorded
 run. Area is the cell and macro area in um2. DRC counts the router's violations, or the
 sign-off DRC markers where sign-off ran. Runs 013, 014, 015 and 017 ran only some of the
-sign-off checks, which their records name.
+sign-off checks, which their records name. From run 020 on, a row may be release 1.2's ECO,
+judged by its own configuration, and its record says which layout it is.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -30,6 +31,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 017  `Frozen pins`_                      sign-off      +27.6  0      +10.7  0         0    n/a
 018  `Views check on two registers`_     sign-off      +27.6  0      +10.7  0         0    16750
 019  `Release 1.1`_                      sign-off      +27.6  0      +10.7  0         0    16750
+020  `Pilot check ECO`_                  sign-off      +27.6  0      +10.7  0         0    16753
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -51,3 +53,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Frozen pins: 017-frozen-pins.rst
 .. _Views check on two registers: 018-views-check.rst
 .. _Release 1.1: 019-release.rst
+.. _Pilot check ECO: 020-pilot-eco.rst
