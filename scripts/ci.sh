@@ -31,6 +31,9 @@ regenerate_cases() {
 # by the ECO's own configuration.
 pilot_function() {
   make pilot-source && \
+    python3 -m pytest -q build/pilot/src/model && \
+    rm -rf build/ci/pilot-cases && python3 build/pilot/src/model/gen_cases.py --output build/ci/pilot-cases && \
+    diff -r build/pilot/src/tests/cases build/ci/pilot-cases && \
     signoff run signoff/tabora_rcb_pilot.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-pilot
 }
 

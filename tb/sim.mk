@@ -67,3 +67,12 @@ $(NETLIST_CELLS): $(STAMP_DIR)/final scripts/netlist_cells.py scripts/scan_shift
 $(addprefix sim-netlist-,$(TB_RUNS)): sim-netlist-%: $(NETLIST_CELLS)
 	@$(call SIMULATE_BENCH,$(TB_TOP),$(NETLIST_SOURCES),$(call tb_plusargs,$*)) > $(NETLIST_SIM_DIR)/$*.log 2>&1; \
 	  $(call tb_verdict,$(NETLIST_SIM_DIR)/$*.log,$*)
+
+# The demo runs the pilot check's run on release 1.1's routed netlist, which lacks the check,
+# and must see it fail.
+.PHONY: sim-netlist-demo
+sim-netlist-demo: $(NETLIST_CELLS)
+	@$(call SIMULATE_BENCH,$(TB_TOP),$(NETLIST_CELLS) $(MACRO_MODELS) $(FROZEN_FLOW_DIR)/pnr/final.v $(TB_FILES),$(call tb_plusargs,pilot)) \
+	  > $(NETLIST_SIM_DIR)/demo.log 2>&1; \
+	  grep -m3 '^BENCH FAIL' $(NETLIST_SIM_DIR)/demo.log; \
+	  grep -q '^BENCH FAIL' $(NETLIST_SIM_DIR)/demo.log
