@@ -106,6 +106,23 @@ def cell_model(name, cell):
     return "\n".join(lines)
 
 
+def write_cell_models(netlist, libs, macro_models, path):
+    masters, _ = netlist_masters(netlist, "tabora_rcb")
+    macros = {os.path.splitext(os.path.basename(model))[0] for model in macro_models}
+    cells = liberty_cells(libs, masters - macros)
+    # Taps, fillers and decaps have no Liberty function and no signal pins.
+    physical = {name for name in masters - macros - set(cells) if re.match(r"(TAPCELL|FILLER|DECAP)", name)}
+    missing = sorted(masters - macros - set(cells) - physical)
+    if missing:
+        sys.exit(f"no Liberty for {', '.join(missing[:5])}")
+    with open(path, "w") as handle:
+        for name in sorted(cells):
+            handle.write(cell_model(name, cells[name]) + "\n\n")
+        for name in sorted(physical):
+            handle.write(f"module {name};\nendmodule\n\n")
+    return len(cells)
+
+
 # NETLIST AND CHAINS
 
 
@@ -230,20 +247,9 @@ def main():
         flop = break_chain(args.netlist, netlist, args.chains, args.break_chain)
         print(f"chain {args.break_chain} cut at {flop}")
 
-    masters, ports = netlist_masters(netlist, "tabora_rcb")
-    macros = {os.path.splitext(os.path.basename(model))[0] for model in args.models}
-    cells = liberty_cells(args.libs, masters - macros)
-    # Taps, fillers and decaps have no Liberty function and no signal pins.
-    physical = {name for name in masters - macros - set(cells) if re.match(r"(TAPCELL|FILLER|DECAP)", name)}
-    missing = sorted(masters - macros - set(cells) - physical)
-    if missing:
-        sys.exit(f"no Liberty for {', '.join(missing[:5])}")
+    _, ports = netlist_masters(netlist, "tabora_rcb")
     models = os.path.join(args.work, "cells.v")
-    with open(models, "w") as handle:
-        for name in sorted(cells):
-            handle.write(cell_model(name, cells[name]) + "\n\n")
-        for name in sorted(physical):
-            handle.write(f"module {name};\nendmodule\n\n")
+    write_cell_models(netlist, args.libs, args.models, models)
 
     chains = read_chains(args.chains)
     bench = os.path.join(args.work, "scan_shift_tb.sv")
