@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. The table keeps each fault that held,
 with the fix that went into the specification and the test or run that
 covers it. A second set of cases (R2) came from a later reading of the plan,
-and a third (R3) from a review of release 1.1's clock gating.
+and a third (R3) from a review of release 1.1's clock gating. The E cases
+come from the review of release 1.2's plan, the pilot check as an ECO, and
+the R4 cases from building it.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -161,3 +163,82 @@ Bench runs are named by their ``+test`` value.
        whose banks are enabled on 17%, as in release 1.0. The Power
        section now states those duties with the figures.
      - run 019 power report
+   * - E-1
+     - The ECO runs the flow's routed repair, which repairs every net and
+       legalizes with no cell locked, so hold buffers on the new flops push
+       release 1.1 cells aside. Its fixed file names in the layout folder
+       overwrite 1.1's final database, so the 1.1 configuration judges the
+       ECO's layout against 1.1's RTL.
+     - high
+     - The ECO is its own stage, ``flow/pilot_eco.tcl``, in ``build/pilot``.
+       It reads 1.1's final database and never writes it, locks every 1.1
+       cell while it legalizes and stops if one moved, and repairs with
+       every 1.1 cell and every other net held.
+     - the ``[frozen]`` check's placement item and figures (0 cells moved,
+       removed or resized), and release 1.1's configuration passing on its
+       own layout in the same ``make signoff``; runs 020 and 021
+   * - E-2
+     - Release 1.1's core chains hold 2,181 to 2,183 flops and the chain
+       check fails above a spread of two. Both new flops in chain 1
+       (2,182) make it 2,184 against 2,181.
+     - medium
+     - Each new flop joins the nearest chain among those that keep the
+       spread within two: ``status[3]`` chain 4 and ``drop_pilot`` chain 6,
+       2,181 to 2,183 after the ECO. The integration notes' chain table
+       gives both releases.
+     - floorplan and chain check and scan shift on the ECO's layout and
+       chain listing; runs 020 and 021
+   * - E-3
+     - A patch that compares the symbol with ``dmrs1`` twice drops every
+       ``dmrs2`` beat. CI builds and judges only release 1.1, so it passes.
+     - high
+     - CI applies the patches to its copy and runs the ECO configuration's
+       lock, design, bench, coverage and mutant checks beside 1.1's, so the
+       ECO's mutant check runs before each landing.
+     - the ``pilot-function`` step of ``make ci``
+   * - E-4
+     - Most leaves near the new flops sit behind the lookup, skid and
+       table-row gates. On the lookup gate's leaf ``drop_pilot`` holds 1
+       through the estimate hold after a pilot error on ``tlast``, and
+       ``DROP_COUNT`` gains about 59. On a table row's leaf the ``pilot``
+       bit sets only on register writes to that row.
+     - high
+     - ``drop_pilot`` hangs on ``drop_range``'s leaf and ``status[3]`` on
+       ``status[0]``'s. The stage walks from each leaf to ``clk`` and stops
+       unless every cell on the way is a buffer.
+     - the ECO stage's log (``clknet_leaf_71_clk`` and
+       ``clknet_leaf_64_clk``, reached through buffers); the bench case with
+       a pilot error on a ``tlast`` beat in run ``pilot``, in four-state
+       simulation of the RTL and of the ECO's netlist and in the sign-off's
+       gate-level runs
+   * - R4-1
+     - The ECO named each new cell after the net that it drives. The
+       sign-off's netlist reader stops on a cell and a net of one name.
+     - medium
+     - New cells end in ``_gate``, and the repair's buffers are renamed to
+       ``pilot_repair_N_gate``.
+     - sign-off checks ``equiv`` and ``structure``, runs 020 and 021
+   * - R4-2
+     - ``drop_pilot``'s next value as one AND4 of ``good`` and three early
+       inputs left +10.4 ps of setup, below release 1.1's worst path
+       (+22.4 ps), because ``good`` ends late in the range check.
+     - medium
+     - The early inputs meet in an AND3, and ``good`` enters a final AND2
+       (+43.0 ps).
+     - the ECO stage's timing report, run 020
+   * - R4-3
+     - The sign-off's layout reader takes an older database schema than the
+       layout tool writes, so a ``[frozen]`` start given as release 1.1's
+       database cannot be read, and the check fails.
+     - low
+     - The start is release 1.1's final DEF, which the frozen flow writes
+       beside its database, with placement and routing.
+     - the ``[frozen]`` check, runs 020 and 021
+   * - R4-4
+     - A tester pattern for release 1.1 shifts 2,182 bits through chains 4
+       and 6, which hold 2,183 flops in release 1.2, so every later bit of
+       those chains lands one flop off.
+     - low
+     - None in the design. The integration notes give both releases' chain
+       lengths and say that 1.1's patterns do not fit.
+     - integration notes, section Scan

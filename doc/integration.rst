@@ -174,18 +174,22 @@ Eight chains of scan flops (``SDFHx1`` and the like), stitched by location.
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each flop passes its
 inverted output on, so a chain of odd length returns the pattern inverted.
 
-=====  =========  ======
-Chain  Clock      Flops
-=====  =========  ======
-0      clk        2,181
-1      clk        2,182
-2      clk        2,182
-3      clk        2,182
-4      clk        2,182
-5      clk        2,183
-6      clk        2,182
-7      cfg_clk    73
-=====  =========  ======
+=====  =========  ===========  ===========
+Chain  Clock      Flops, 1.1   Flops, 1.2
+=====  =========  ===========  ===========
+0      clk        2,181        2,181
+1      clk        2,182        2,182
+2      clk        2,182        2,182
+3      clk        2,182        2,182
+4      clk        2,182        2,183
+5      clk        2,183        2,183
+6      clk        2,182        2,183
+7      cfg_clk    73           73
+=====  =========  ===========  ===========
+
+Release 1.2 adds ``u_table.status[3]`` to chain 4 and ``u_in.drop_pilot`` to
+chain 6 (specification, Release 1.2), so a tester pattern for release 1.1
+does not fit release 1.2's chains 4 and 6.
 
 Chain 7 holds the register port's flops, so no chain mixes clocks and none
 ends on a synchronizer's first stage. The scan shift check shifts a pattern

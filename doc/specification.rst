@@ -79,12 +79,17 @@ and last-repetition flags.
 
 Each context covers ``width`` pairs starting at subcarrier ``first_sc`` of the
 carrier (``first_sc`` even, carrier numbering 0 to 3275). A beat's pair index
-is ``x = (sc - first_sc) >>> 1``. A DMRS beat whose symbol is not ``dmrs1`` is
-taken as ``dmrs2``. The table must hold ``dmrs1 < dmrs2``; a ``dmrs2`` update
-with any other setting is outside this specification. A beat with ``sc < first_sc`` or
-``x >= width`` is out of range. It is dropped, and the RANGE status bit is set.
-A beat whose context is disabled, or not below ``CONTEXTS``, is dropped, and
-the DROPPED status bit is set. Both kinds count in the drop counter.
+is ``x = (sc - first_sc) >>> 1``. The table must hold ``dmrs1 < dmrs2``; a
+``dmrs2`` update with any other setting is outside this specification. A beat
+with ``sc < first_sc`` or ``x >= width`` is out of range. It is dropped, and the
+RANGE status bit is set. A beat whose context is disabled, or not below
+``CONTEXTS``, is dropped, and the DROPPED status bit is set. A DMRS beat whose
+symbol is neither ``dmrs1`` nor ``dmrs2`` is a pilot error (release 1.2). It
+is dropped, and the PILOT status bit is set. A beat that is also disabled or
+out of range is judged as in release 1.1 alone, so it sets one bit. All three
+kinds count in the drop counter. Release 1.1 has no pilot check and takes a
+DMRS beat whose symbol is not ``dmrs1`` as ``dmrs2``, so a third DMRS symbol
+runs the drift loop twice in one repetition.
 
 Repetitions
 ~~~~~~~~~~~
@@ -428,10 +433,10 @@ that credits never stall a sustained stream while ``m_axis_tready`` is high.
 Estimator schedule
 ~~~~~~~~~~~~~~~~~~
 
-Each DMRS beat sets its context's DMRS-seen flag and records whether it was a
-first repetition and whether its symbol is ``dmrs1`` (the last DMRS beat of
-the context in the symbol decides both). When the beat that
-carries ``s_axis_tlast`` is accepted in a symbol that carried any DMRS,
+Each DMRS beat that is not dropped sets its context's DMRS-seen flag and
+records whether it was a first repetition and whether its symbol is ``dmrs1``
+(the last DMRS beat of the context in the symbol decides both). When the beat
+that carries ``s_axis_tlast`` is accepted in a symbol that carried any DMRS,
 ``s_axis_tready`` falls in the next cycle. The pipeline drains into the
 correlation register file, and the estimator then sweeps the contexts one per
 cycle, in order 0 to ``CONTEXTS - 1``. Only flagged contexts are updated, as
@@ -758,3 +763,112 @@ The 276 clock gates draw 0.33 mW of their own. Of the clock tree's 3.2 mW,
 the 1,596 leaf buffers draw 2.7 mW and the 184 buffers above them 0.5 mW, so
 a shallower trunk would save little and would move the insertion that the
 top balances to (run 015).
+
+Release 1.2: pilot check
+------------------------
+
+Release 1.2 adds the pilot check (section Traffic) to release 1.1 as a
+functional ECO on 1.1's routed database. Release 1.1's RTL and flow scripts
+are unchanged and still rebuild its database exactly. The change is a set of
+patches in ``eco/`` (RTL, model, bench and cases), which ``make ECO=pilot``
+applies to a copy of the sources in ``build/pilot/src``. Synthesis of that
+copy gives the netlist that the ECO's equivalence check compares with, and
+the layout work is one scripted stage, ``flow/pilot_eco.tcl``, in a build
+folder of its own.
+
+Logic
+~~~~~
+
+In ``rcb_in``'s lookup stage ``pilot_error = look_dmrs & (look_symbol !=
+look_dmrs1) & (look_symbol != look_dmrs2)``, from registers that the stage
+already holds. The skid entry's ``good`` bit gains ``~pilot_error``, so a
+pilot error is dropped like an out-of-range beat, and a registered
+``drop_pilot = look_valid & enabled & in_range & pilot_error`` joins
+``drop_disabled`` and ``drop_range`` toward ``rcb_ctx_table``. There
+``STATUS`` widens to four bits, and the drop counter counts the new cause.
+At most one of the three drop registers is set in a cycle, because each
+comes from one beat in the lookup stage.
+
+In the gates of release 1.1 this is 15 cells and two flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``look_symbol == look_dmrs2``
+     - four XNOR2 on the flops' QN outputs, one AND4
+   * - ``pilot_error`` and its inverse
+     - NOR3 of ``~look_dmrs``, ``symbol == dmrs1`` and ``symbol == dmrs2``, INV
+   * - skid entries' ``good`` bit
+     - AND2 of the old ``good`` net and ``~pilot_error``
+   * - ``drop_pilot`` next value
+     - AND3 of ``look_valid``, the reset and ``pilot_error``, then AND2 with
+       ``good``, which ends late in the range check
+   * - drop counter
+     - AND2 of ``~drop_range`` and ``~drop_pilot`` on the two counter gates
+       that read ``~drop_range``
+   * - ``status[3]`` next value
+     - AO331 and INV, as synthesis built ``status[0]``
+   * - read data bit 3
+     - INV of ``status[3]``'s QN, AO21 with the ``STATUS`` address decode
+       ahead of the old ``access_rdata[3]`` input
+
+The two flops are scan flops (``SDFHx1``) named as synthesis of the patched
+RTL names them (``u_in.drop_pilot`` and ``u_table.status[3]``), so that the
+equivalence check pairs them with the RTL.
+
+ECO stage
+~~~~~~~~~
+
+The stage reads release 1.1's final database from the frozen flow's folder
+and never writes it back, so that database stays the start against which
+the ECO is judged. It then:
+
+- finds every net that it joins from the registers that synthesis named, and
+  checks the logic on it first (for example, the skid entries' ``good`` bit is
+  one net that feeds the four entries and nothing else). It stops if any net
+  differs;
+- hangs ``drop_pilot`` on the clock leaf of ``drop_range`` and ``status[3]``
+  on that of ``status[0]``, after checking that ``clk`` reaches each leaf
+  through buffers alone. Most leaves near them sit behind the lookup, skid
+  and table-row gates, where the flops would load only with those gates'
+  enables;
+- takes out the fill, places each new flop on the site of the register that
+  shares its leaf and each gate at the centre of the cells it connects, and
+  legalizes with every release 1.1 cell locked. It stops if any 1.1 cell
+  moved;
+- stitches each new flop into the core chain that passes nearest it among
+  those that keep the core chains within two flops of each other (release
+  1.1 has 2,181 to 2,183), after that chain's nearest inner flop, and writes
+  the new chain listing;
+- destroys the wires of every net that gained or lost a pin and routes them
+  again incrementally, globally and in detail, while every other net keeps
+  its wires;
+- extracts the layout, holds every release 1.1 cell and every other net,
+  and repairs setup and hold (12 ps, as the routed repair of release 1.1) on
+  the new nets alone. Repair buffers are legalized with everything else
+  locked, and their nets are routed the same way;
+- reports every input of the change and every pin that it drives, and stops
+  if one misses setup or keeps less than 10 ps of hold.
+
+The final stage, the views and the sign-off then run on the ECO's database
+as they do on release 1.1's.
+
+Limits of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the same locked limits and the
+power goal of 80 mW, and compares the layout with release 1.1's: ports,
+pins, pin order, outline and placement unchanged, and the clock tree
+unchanged but for the two flops added to its leaves. Its own bars follow
+from the size of the change:
+
+- at most 30 cells added: the 17 cells above and up to 13 repair buffers;
+- no cell removed, resized or moved;
+- at most 60 nets routed again: the 17 cells join 42 nets, each repair
+  buffer adds one or two, and 60 leaves room for about nine.
+
+The layout has no spare cells, so a metal-only ECO is not possible on it. This
+ECO places new cells on sites freed by taking out the fill, which changes
+the base layers.

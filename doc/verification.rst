@@ -134,6 +134,80 @@ data gate's enable, and the bench caught both.
   the project's macro models hold both contents and read data on such an
   edge, so the macro gates change no stored or visible value.
 
+Pilot check in release 1.2
+--------------------------
+
+Release 1.2's bench, model and cases are a patch in ``eco/`` like its RTL,
+and ``make ECO=pilot`` applies both to a copy. The cases were written from the
+interface description's Pilot check and Where requests meet sections by
+someone other than the RTL patch's author. The eleven release 1.1 case files
+come out of the patched model byte for byte, so every 1.1 run keeps its
+expected output. A twelfth run, ``pilot``, adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case or check
+     - What it adds
+   * - case ``pilot``
+     - pilot errors on first and later repetitions among other contexts'
+       beats, one also for a disabled context and one also out of range
+       (each sets only its 1.1 bit and counts once), a third DMRS symbol
+       before ``dmrs2`` and another after it in later repetitions, a pilot
+       error alone on a symbol's ``tlast`` beat with ``STATUS`` and
+       ``DROP_COUNT`` read after the estimate hold, and bit 3 cleared on its
+       own. Every output beat and read is the model's
+   * - same-cycle writes
+     - a ``STATUS`` write 1 to clear and a ``DROP_COUNT`` write in the core
+       cycle of a pilot error and one cycle later. The write's core cycle is
+       found from a burst of 96 pilot errors and the counter's own
+       same-cycle rule
+   * - reads after reset
+     - ``STATUS`` at ``0xE`` read in the first cycle after a register-port
+       reset (unchanged) and after a core reset (zero)
+
+On the patched RTL the twelve runs pass in both simulators (4.6 s together
+in Verilator), all 26 estimate holds of the pilot run take exactly 59
+cycles, and lines and branches stay at 100%. The model's tests (39) pass,
+and each new one was seen to fail with the model's pilot check removed, its
+``STATUS`` clear cut back to three bits, or the check moved ahead of the
+range check.
+
+The ``pilot`` run fails on release 1.1's RTL with ``read 00000000 from 801,
+expected 00000008``, and on the ECO's routed netlist it passes in four-state
+simulation. ``make sim-netlist-demo`` runs it on release 1.1's routed
+netlist, where it must fail. It also failed on six faults planted in copies
+of the patched RTL: the pilot bit set for a disabled context, set when out
+of range, a ``STATUS`` clear or a ``DROP_COUNT`` write that wins over a pilot
+error in the same cycle, the pilot bit without reset, and pilot drops not
+counted.
+
+The default mutant draw put no mutant in the changed lines, and its four
+survivors are those of release 1.1 (one moved from line 206 to 207 of
+``rcb_in``). It caught 26 of 30 and 20 of 20 in control logic. Draws with
+seeds 2 to 4 passed their bars, and one of them put a mutant in the pilot
+check, which the ``cfg_reset`` run caught. Their survivors outside the
+change were not examined. The planted faults above stand in for mutants in
+the new logic.
+
+The ECO's equivalence with the patched RTL is the sign-off's: its ``equiv``
+check proves the ECO's netlist equal to the synthesized patched RTL register
+by register, and its ``rtl`` check compares it with the patched RTL itself.
+
+Weaknesses of the pilot run:
+
+- The same-cycle checks find the write's core cycle through the drop
+  counter's own rule, since the interface does not give the number of
+  cycles from acceptance to a drop. A design in which a write wins over a
+  same-cycle drop in both ``STATUS`` and ``DROP_COUNT`` passes them; it was
+  seen to pass. The checks hold the two registers to each other, not to an
+  absolute cycle.
+- The drift is seen only through the outputs, so a third DMRS symbol that
+  ran the loop twice shows as wrong output beats of that context rather
+  than as a named fault.
+- ``STATUS`` is read after each reset while idle, not in mid-traffic, and
+  ``DROP_COUNT`` saturation is not reached with pilot errors.
+
 Own checks on bad inputs
 ------------------------
 
