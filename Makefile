@@ -73,7 +73,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
-  pilot-source signoff-layout \
+  pilot-source pilot-picture signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -122,6 +122,12 @@ $(RTL_FILES) $(TB_FILES): $(PILOT_DIR)/source.stamp ;
 $(addprefix sim-,$(TB_RUNS)): $(PILOT_DIR)/source.stamp
 
 pilot-source: $(PILOT_DIR)/source.stamp
+
+# A picture of the ECO's cells, highlighted among the cells round them.
+DRAW_PILOT = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/pilot_picture.tcl
+pilot-picture: $(STAMP_DIR)/final flow/pilot_picture.tcl | $(REPORT_DIR)
+	$(DRAW_PILOT) > $(LOG_DIR)/pilot_picture.log 2>&1 || { tail -20 $(LOG_DIR)/pilot_picture.log; exit 1; }
+	@grep -E '^(Error|found)' $(LOG_DIR)/pilot_picture.log || true
 
 # Release 1.1's layout is built by the frozen flow in its own folder and is only read here.
 $(FROZEN_FLOW_DIR)/stamps/final: FORCE
