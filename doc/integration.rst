@@ -6,13 +6,17 @@ baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
 Tabora-RCB interface description. Figures are from the release run of
-release 1.1 (run 019) unless a row says otherwise.
+release 1.2 (run 021) unless a row says otherwise. Release 1.2 is an ECO on
+release 1.1's routed database, so a top built for 1.1 takes 1.2's views
+with the changes that this note marks.
 
 Views
 -----
 
 ``make views RUN=NNN`` builds the hand-off views from the routed database into
-``build/flow/views/``. Each timing model and each set of hand-off constraints
+``build/flow/views/``, and ``make views ECO=pilot RUN=NNN`` those of release
+1.2's ECO into ``build/pilot/flow/views/``. Release 1.2's views are the
+latter. Each timing model and each set of hand-off constraints
 is written in a session of its own with one corner loaded, so that the fast
 model carries the fast clock-to-output delays. The models are written from
 constraints without the port driving cells.
@@ -75,7 +79,7 @@ pins west. MX swaps north and south, and MY moves the register port east.
 
 Signal pins, by edge, from the abstract of run 012 (``scripts/pin_map.py``
 prints this table from any LEF). Release 1.1 keeps every pin at the same
-layer and position. Its M7 pins on the south edge are 1 nm longer
+layer and position, and release 1.2's abstract is byte for byte 1.1's. Its M7 pins on the south edge are 1 nm longer
 (0.070 um), which the pin placer needs for the layer's least area. Positions run along the edge from the
 die's lower left corner. Buses interleave bit by bit on the north and south
 edges, so their ranges overlap.
@@ -144,6 +148,10 @@ cfg_clk  typical  56.1   67.0   62.0   1.6        46.9
 cfg_clk  fast     44.9   53.4   49.6   1.5        37.4
 =======  =======  =====  =====  =====  =========  ===========
 
+The table holds for releases 1.1 and 1.2 alike. The ECO moved ``clk``'s
+early and late insertion at the slow corner's reference register by
+0.04 ps (271.21 and 321.53 ps) and its mean by 0.01 ps, and nothing else.
+
 ``clk``'s mean is within 1.5 ps of release 1.0's at every corner.
 ``cfg_clk``'s is 12.2 to 20.1 ps later, because the tree builder gave the
 register port three levels of buffers in place of two (run 017). A top built
@@ -165,7 +173,12 @@ Every path from an input port and to an output port keeps at least 8 ps of
 hold slack at the fast corner, so that the block's hold holds inside the
 top's flat timing, which can read 4 to 6 ps worse than the block alone. In
 run 019 the least was 23.6 ps (``scan_in[6]``) on the sign-off's
-extraction, and the block's own paths kept at least 10.7 ps.
+extraction, and the block's own paths kept at least 10.7 ps. In run 021 the
+layout report read 24.8 ps on both layouts, and the sign-off 10.7 ps on
+the block's own paths. Release 1.2's timing models differ from 1.1's by at
+most 1.2 ps on any arc, and its ``rst_n`` bound is 0.64 ps tighter at the
+slow corner (234.13 ps), because the reset synchronizer shares its clock
+leaf with a new flop.
 
 Scan
 ----
@@ -206,12 +219,12 @@ of the same pitch and offsets running over the block, or with bumps on them.
 The block uses M8 and M9 for its own grid, so the top can't join it on M8.
 
 The block draws 66.3 mW on the bench's workload at the typical corner (run
-019), 265 mW for the four copies. 46 mW of it is the macros' counted power
+019, and 66.29 mW for release 1.2 in run 021), 265 mW for the four copies. 46 mW of it is the macros' counted power
 (5 mW for each 256x64 and 1 mW for the 32x46) and 6.4 mW their own timing
 views' power, both estimates. In release 1.0 the block drew 101.5 mW, and
 the specification's section Power gives both by unit.
 
-The block's own static drop in run 019 was 0.59% (``VDD``, at a clock
+The block's own static drop in runs 019 and 021 was 0.59% (``VDD``, at a clock
 buffer in the centre), fed over its M9 pin shapes as ideal supplies. Of the
 3% limit, 2.4% is left for the top's grid down to those pins. Release 1.0
 dropped 1.38% at the register file macro, whose clock power the macro clock
@@ -244,3 +257,7 @@ Configuration rules
   reach its bank at least six cycles apart.
 - The combiner must hold the next symbol for 64 cycles after each symbol
   that carries DMRS.
+- A context has two DMRS symbols, ``dmrs1`` and ``dmrs2``. From release 1.2
+  a DMRS beat on any other symbol is dropped and sets ``STATUS`` bit 3
+  (``pilot``), so software that configures more DMRS symbols than the block
+  supports sees it there. Release 1.1 took such beats as ``dmrs2``.

@@ -32,6 +32,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 018  `Views check on two registers`_     sign-off      +27.6  0      +10.7  0         0    16750
 019  `Release 1.1`_                      sign-off      +27.6  0      +10.7  0         0    16750
 020  `Pilot check ECO`_                  sign-off      +27.6  0      +10.7  0         0    16753
+021  `Release 1.2`_                      sign-off      +27.6  0      +10.7  0         0    16753
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -54,3 +55,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Views check on two registers: 018-views-check.rst
 .. _Release 1.1: 019-release.rst
 .. _Pilot check ECO: 020-pilot-eco.rst
+.. _Release 1.2: 021-release-1.2.rst
