@@ -866,8 +866,8 @@ from the size of the change:
 
 - at most 30 cells added: the 17 cells above and up to 13 repair buffers;
 - no cell removed, resized or moved;
-- at most 60 nets routed again: the 17 cells join 42 nets, each repair
-  buffer adds one or two, and 60 leaves room for about nine.
+- at most 60 nets routed again: the 17 cells join 42 nets (run 021), each
+  repair buffer adds one or two, and 60 leaves room for about nine.
 
 The layout has no spare cells, so a metal-only ECO is not possible on it. This
 ECO places new cells on sites freed by taking out the fill, which changes
