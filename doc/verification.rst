@@ -190,6 +190,12 @@ check, which the ``cfg_reset`` run caught. Their survivors outside the
 change were not examined. The planted faults above stand in for mutants in
 the new logic.
 
+CI's check of the ECO was seen to fail on the plan review's case E-3. With
+``eco/pilot-rtl.patch`` changed to compare the symbol with ``dmrs1`` twice,
+``signoff run signoff/tabora_rcb_pilot.toml --only bench``, which CI runs,
+failed every run (the pilot run with ``read 00000011 from 802, expected
+00000006``).
+
 The ECO's equivalence with the patched RTL is the sign-off's: its ``equiv``
 check proves the ECO's netlist equal to the synthesized patched RTL register
 by register, and its ``rtl`` check compares it with the patched RTL itself.
