@@ -91,7 +91,9 @@ Estimates and what was not run
 
 The estimates and gaps of release 1.1 stand: macro timing, power and layout rest on
 typical-only views and black boxes, and scan capture, ATPG, dynamic drop and the whole die's
-DRC were not run. The sign-off DRC read its sample of 63 windows. The layout has no spare
+DRC were not run. The sign-off DRC read its sample of 63 windows with the default seed and with
+seeds 1 and 2, clean each time. The three draws together held all 19 of the ECO's cells, though
+not every wire that it routed again. The layout has no spare
 cells, so a metal-only ECO is not possible on it. The pilot run's same-cycle checks hold
 ``STATUS`` and ``DROP_COUNT`` to each other rather than to an absolute cycle, and the default
 mutant draw put no mutant in the changed lines (Tabora-RCB verification note, section Pilot

@@ -95,5 +95,8 @@ share (SLVT 4.1%), the layout report (port hold +24.8 ps in both modes), the flo
 check (chains 2,181 to 2,183 on the ECO) and the views check (within 1.24, 1.04 and 0.95 ps on
 the ECO).
 
-Not run: the whole die's DRC (the sample of 63 windows ran, default seed), scan capture and
-ATPG.
+Two more DRC draws on the ECO's layout (``signoff run signoff/tabora_rcb_pilot.toml --only drc
+--seed 1`` and ``--seed 2``) were clean. Counting each ECO cell inside a drawn window, the
+default draw held 13 of the 19, seed 1 brought it to 17 and seed 2 to all 19.
+
+Not run: the whole die's DRC, scan capture and ATPG.

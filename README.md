@@ -151,8 +151,9 @@ and 1.0 release notes what those releases hold and rest on.
   describes.
 - The sign-off DRC reads a sample of the die (63 of 315 windows of 10 um), as it does for every
   block of this size. Two different draws on release 1.1's layout (the default seed and seed 1,
-  run 019) and the default draw on release 1.2's (run 021) were clean, and the whole die was not
-  checked.
+  run 019) and three on release 1.2's (the default seed and seeds 1 and 2, run 021) were clean.
+  Between them the three draws on 1.2 held every one of the ECO's 19 cells (13, 17 and 19 after
+  each draw), but the whole die, and every rerouted wire, was not checked.
 - Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
   black boxes (the 1.0 release note's section Estimates).
 
