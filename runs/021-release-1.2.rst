@@ -55,7 +55,6 @@ The ECO stage's log:
   u_in.drop_pilot$_SDFF_PP0_ joins chain 6 after u_in.look_width\[9\]$_DFF_P_, 4.806 um away
   u_table.status\[3\]$_SDFF_PP0_ joins chain 4 after u_table.g_row\[27\].g_used.first_sc_q\[11\]$_SDFF_PP0_, 3.402 um away
   ECO adds 17 cells and routes 42 nets again
-  [INFO RSZ-0032] Inserted 2 hold buffers.
   repair adds 2 cells
   worst slack max 22.40
   worst slack min 12.04
