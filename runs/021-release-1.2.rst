@@ -59,21 +59,21 @@ The ECO stage's log:
   worst slack max 22.40
   worst slack min 12.04
 
-==============================  ===========  ============
-Figure                          Release 1.1  Release 1.2
-==============================  ===========  ============
-setup slack, SS (sign-off)      +27.57 ps    +27.57 ps
-hold slack, FF (sign-off)       +10.75 ps    +10.75 ps
-worst setup, flow's extraction  +22.40 ps    +22.40 ps
-worst hold, flow's extraction   +12.04 ps    +12.04 ps
-synthesized cells               45,887       45,881
-placed cells                    58,840       58,859
-cell area                       10,197.8 um2 10,200.4 um2
-wire length                     385,297 um   385,563 um
-power on the workload           66.28 mW     66.29 mW
-static drop, VDD                0.59%        0.59%
-clock slew, TT                  35.38 ps     35.38 ps
-==============================  ===========  ============
+==============================  ============  ============
+Figure                          Release 1.1   Release 1.2
+==============================  ============  ============
+setup slack, SS (sign-off)      +27.57 ps     +27.57 ps
+hold slack, FF (sign-off)       +10.75 ps     +10.75 ps
+worst setup, flow's extraction  +22.40 ps     +22.40 ps
+worst hold, flow's extraction   +12.04 ps     +12.04 ps
+synthesized cells               45,887        45,881
+placed cells                    58,840        58,859
+cell area                       10,197.8 um2  10,200.4 um2
+wire length                     385,297 um    385,563 um
+power on the workload           66.28 mW      66.29 mW
+static drop, VDD                0.59%         0.59%
+clock slew, TT                  35.38 ps      35.38 ps
+==============================  ============  ============
 
 Synthesis of the patched RTL gives six cells fewer than release 1.1's, since it maps the
 changed cones afresh. The equivalence check pairs the ECO's netlist with that synthesis
