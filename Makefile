@@ -12,34 +12,15 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_LAYOUT := constraints/layout.sdc
 
 # BUILD FOLDERS
-# With ECO=pilot every target below builds release 1.2's pilot check instead: the patches in eco/
-# are applied to a copy of the sources, and the layout starts from release 1.1's routed database,
-# which stays in its own folder.
 BUILD_ROOT ?= build
-ECO ?=
-FROZEN_FLOW_DIR := $(BUILD_ROOT)/flow
-PILOT_DIR := $(BUILD_ROOT)/pilot
-PILOT_SOURCE := $(PILOT_DIR)/src
-ifeq ($(ECO),pilot)
-FLOW_DIR := $(PILOT_DIR)/flow
-RTL_FILES := $(addprefix $(PILOT_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
-TB_FILES := $(PILOT_SOURCE)/tb/tabora_rcb_tb.sv
-TB_ARGS += +case_dir=$(PILOT_SOURCE)/tests/cases
-ECO_RUNS := pilot
-SIM_DIR := $(PILOT_DIR)/sim
-SIGNOFF_CONFIG := signoff/$(DESIGN)_pilot.toml
-else ifneq ($(ECO),)
-$(error ECO=$(ECO) names no ECO; the one ECO is pilot)
-else
-FLOW_DIR := $(FROZEN_FLOW_DIR)
-endif
+FLOW_DIR := $(BUILD_ROOT)/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 PNR_DIR := $(FLOW_DIR)/pnr
 VIEW_DIR := $(FLOW_DIR)/views
 REPORT_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # PLATFORM
@@ -73,7 +54,6 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
-  pilot-source pilot-picture signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -104,42 +84,6 @@ $(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $
 	  $(STAMP) write $$@ $(PNR_DIR)/$(1).odb $$(inputs); \
 	fi
 endef
-ifeq ($(ECO),pilot)
-# PILOT CHECK ECO
-# The sources' copy is laid anew whenever a patch or a patched file changes.
-PILOT_PATCHES := $(sort $(wildcard eco/*.patch))
-PILOT_ORIGINALS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*)) design.json
-$(PILOT_DIR)/source.stamp: $(PILOT_PATCHES) $(PILOT_ORIGINALS) scripts/pilot_design.py FORCE
-	@if $(STAMP) check $@ $(PILOT_DIR)/design.json $(inputs); then echo "pilot source: up to date"; else \
-	  echo "pilot source: $(PILOT_PATCHES)"; \
-	  rm -rf $(PILOT_SOURCE) && mkdir -p $(PILOT_SOURCE) && cp -r rtl model tb tests design.json $(PILOT_SOURCE)/ && \
-	  for patch in $(PILOT_PATCHES); do patch -s -p1 -d $(PILOT_SOURCE) < $$patch || exit 1; done && \
-	  python3 scripts/pilot_design.py --source $(PILOT_SOURCE) --out $(PILOT_DIR)/design.json && \
-	  $(STAMP) write $@ $(PILOT_DIR)/design.json $(inputs); \
-	fi
-
-$(RTL_FILES) $(TB_FILES): $(PILOT_DIR)/source.stamp ;
-$(addprefix sim-,$(TB_RUNS)): $(PILOT_DIR)/source.stamp
-
-pilot-source: $(PILOT_DIR)/source.stamp
-
-# A picture of the ECO's cells, highlighted among the cells round them.
-DRAW_PILOT = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/pilot_picture.tcl
-pilot-picture: $(STAMP_DIR)/final flow/pilot_picture.tcl | $(REPORT_DIR)
-	$(DRAW_PILOT) > $(LOG_DIR)/pilot_picture.log 2>&1 || { tail -20 $(LOG_DIR)/pilot_picture.log; exit 1; }
-	@grep -E '^(Error|found)' $(LOG_DIR)/pilot_picture.log || true
-
-# Release 1.1's layout is built by the frozen flow in its own folder and is only read here.
-$(FROZEN_FLOW_DIR)/stamps/final: FORCE
-	@$(MAKE) --no-print-directory final ECO=
-
-$(STAMP_DIR)/eco: $(FROZEN_FLOW_DIR)/stamps/final $(STAMP_DIR)/synth flow/pilot_eco.tcl $(FLOW_COMMON) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
-	@if $(STAMP) check $@ $(PNR_DIR)/eco.odb $(inputs); then echo "eco: up to date"; else \
-	  echo "eco: flow/pilot_eco.tcl"; \
-	  FROZEN_DIR=$(FROZEN_FLOW_DIR)/pnr $(RUN_STAGE) flow/pilot_eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
-	  $(STAMP) write $@ $(PNR_DIR)/eco.odb $(inputs); \
-	fi
-else
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,scan,floorplan))
 $(eval $(call stage,pins,scan,flow/pin_order.py flow/pin_positions.txt))
@@ -151,10 +95,6 @@ $(eval $(call stage,clock_tree,detail_place))
 $(eval $(call stage,global_route,clock_tree))
 $(eval $(call stage,detail_route,global_route))
 $(eval $(call stage,eco,detail_route))
-
-pilot-source:
-	@$(MAKE) --no-print-directory pilot-source ECO=pilot
-endif
 $(eval $(call stage,final,eco))
 
 floorplan: $(STAMP_DIR)/grid
@@ -261,10 +201,8 @@ PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
 
-# The ECO has no placement stage of its own, so its check reads the final layout.
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(FROZEN_FLOW_DIR)/pnr/scan.def --settings flow/settings.tcl
-CHECKED_STAGE := $(if $(filter pilot,$(ECO)),final,detail_place)
-check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl
+check-floorplan: $(STAMP_DIR)/detail_place
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge.
@@ -338,25 +276,14 @@ layout-report-demo: $(STAMP_DIR)/final
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
-# Release 1.1 is signed off on its own layout first, then the ECO on its own.
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check
-signoff-layout: views
+signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED_DEF=$(PNR_DIR)/final.def || status=1; \
 	done; \
 	exit $$status
-
-ifeq ($(ECO),pilot)
-signoff: signoff-layout
-else
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-layout ECO=pilot || status=1; \
-	exit $$status
-endif
 
 ci-flow: synth $(STAMP_DIR)/detail_place check-floorplan check-floorplan-demo scan-shift-demo equivalence early
 

@@ -65,7 +65,8 @@
       "+test=review",
       "+test=wrap_carrier",
       "+test=saturation",
-      "+test=ctx_write"
+      "+test=ctx_write",
+      "+test=pilot"
     ]
   },
   "spec": "doc/specification.rst",

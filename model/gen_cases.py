@@ -766,6 +766,97 @@ def case_overlap(contexts):
     return case
 
 
+def interleave(first, second):
+    beats = []
+    for index in range(max(len(first), len(second))):
+        beats.extend(first[index:index + 1] + second[index:index + 1])
+    return beats
+
+
+# The beat carries the context's channel as DMRS in its own symbol, so a combiner that took it as dmrs2
+# would move the drift.
+def third_dmrs_beat(user, repetition, symbol, pair):
+    rotation = cmath.exp(1j * (user.phases[repetition] + user.drifts[repetition] * (symbol - user.dmrs1)))
+    lanes = [quantize(user.channel[pair][lane] * rotation) for lane in range(2)]
+    tuser = make_tuser(user.context, symbol, user.first_sc + 2 * pair, True, repetition == 0,
+                       repetition == user.repetitions - 1)
+    return tuser, pack_lanes(lanes)
+
+
+def case_pilot(contexts):
+    case = Case("pilot", contexts)
+    rng = random.Random(1013)
+    case.write(ADDRESS_STATUS, 15)
+
+    # Context 1 sends a third DMRS symbol in its first three repetitions: in symbol 12, where it never
+    # sends data, and in symbol 4 of its second repetition instead of that symbol's data.
+    steady = User(rng, 1, 120, 6, 0, 9, 4, gain=1, offset=offset_per_symbol(220), offset_spread=offset_per_symbol(15),
+                  symbols=[symbol for symbol in range(SYMBOLS) if symbol != 12])
+    other = User(rng, 2, 200, 5, 2, 11, 3, gain=2, offset=offset_per_symbol(-260),
+                 offset_spread=offset_per_symbol(15))
+    third = {0: 12, 1: 4, 2: 12}
+    case.configure_user(steady, 0, 0)
+    case.configure_user(other, 73, 6)
+
+    # disabled context with DMRS in symbols 0 and 11
+    disabled = 5
+    case.write(4 * disabled + 2, 0)
+    case.write(4 * disabled + 0, 0x00040200)
+    case.write(4 * disabled + 1, 0x01900030)
+    case.write(4 * disabled + 2, 0x000000B0)
+
+    for slot in range(steady.repetitions):
+        case.note(f"slot {slot}")
+        for symbol in range(SYMBOLS):
+            if third.get(slot) == symbol:
+                steady_beats = [third_dmrs_beat(steady, slot, symbol, pair) for pair in range(steady.width)]
+            else:
+                steady_beats = pair_by_pair([steady], {steady: slot}, symbol)
+            other_beats = pair_by_pair([other], {other: slot}, symbol) if slot < other.repetitions else []
+
+            # Context 2 sends nothing below its dmrs1, so this beat is the only DMRS beat of the symbol.
+            if (slot, symbol) == (1, 1):
+                case.note("lone pilot error on the tlast beat")
+                case.symbol(steady_beats + [third_dmrs_beat(other, slot, symbol, 0)])
+                case.read(ADDRESS_STATUS)
+                case.read(ADDRESS_DROP_COUNT)
+                case.write(ADDRESS_STATUS, 8)
+                case.read(ADDRESS_STATUS)
+                continue
+
+            if (slot, symbol) in ((1, 6), (2, 6)):
+                case.write(ADDRESS_STATUS, 15)
+                case.write(ADDRESS_DROP_COUNT, 0)
+            beats = interleave(other_beats, steady_beats)
+            if (slot, symbol) == (1, 6):
+                case.note("pilot error for a disabled context")
+                beats.insert(5, (make_tuser(disabled, symbol, 402, True), 0x0BB80FA00BB80FA0))
+            if (slot, symbol) == (2, 6):
+                case.note("pilot error out of range")
+                beats.insert(5, (make_tuser(steady.context, symbol, steady.first_sc + 2 * steady.width, True),
+                                 0x0BB80FA00BB80FA0))
+            if (slot, symbol) == (2, 12):
+                case.note("third DMRS symbol after dmrs2 ends the symbol")
+                beats = other_beats + steady_beats
+            case.symbol(beats)
+
+            if symbol == third.get(slot) or (slot, symbol) in ((1, 6), (2, 6)):
+                case.read(ADDRESS_STATUS)
+                case.read(ADDRESS_DROP_COUNT)
+            if (slot, symbol) == (0, 12):
+                case.write(ADDRESS_STATUS, 8)
+                case.write(ADDRESS_DROP_COUNT, 0)
+
+    # pilot bit cleared on its own
+    case.write(ADDRESS_STATUS, 0xFFFFFFF7)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, 2)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, 8)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regport": case_regport,
@@ -779,6 +870,7 @@ CASES = {
     "saturation": case_saturation,
     "distances": case_distances,
     "overlap": case_overlap,
+    "pilot": case_pilot,
 }
 
 

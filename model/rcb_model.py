@@ -127,6 +127,7 @@ ADDRESS_DROP_COUNT = 0x802
 STATUS_DROPPED = 1
 STATUS_RANGE = 2
 STATUS_CONFIG = 4
+STATUS_PILOT = 8
 
 
 class UndefinedState(RuntimeError):
@@ -226,7 +227,7 @@ class RcbModel:
                 return
             entry.write(word, data)
         elif address == ADDRESS_STATUS:
-            self.status &= ~data & 7
+            self.status &= ~data & 15
         elif address == ADDRESS_DROP_COUNT:
             self.drop_count = 0
 
@@ -255,6 +256,8 @@ class RcbModel:
             pair = (subcarrier - entry.first_sc) >> 1
             if subcarrier < entry.first_sc or pair >= entry.width:
                 self.drop(STATUS_RANGE)
+            elif dmrs and symbol not in (entry.dmrs1, entry.dmrs2):
+                self.drop(STATUS_PILOT)
             elif dmrs:
                 self.dmrs_beat(context, entry, symbol, pair, tdata, first)
             else:
@@ -269,7 +272,6 @@ class RcbModel:
     def dmrs_beat(self, context, entry, symbol, pair, tdata, first):
         word = (entry.ref_base + pair) % 256
 
-        # A DMRS beat in any symbol other than dmrs1 is handled as dmrs2.
         is_dmrs1 = symbol == entry.dmrs1
         self.seen[context] = True
         self.seen_first[context] = first

@@ -9,8 +9,8 @@ import pytest
 import bank_analysis
 import gen_cases
 import rcb_model
-from rcb_model import (ADDRESS_DROP_COUNT, ADDRESS_STATUS, RcbModel, SINE_TABLE, angle, cmul, make_tuser,
-                       pack_lanes, phasor, rnd, sat, wrap)
+from rcb_model import (ADDRESS_DROP_COUNT, ADDRESS_STATUS, RcbModel, SINE_TABLE, STATUS_DROPPED, STATUS_PILOT,
+                       STATUS_RANGE, angle, cmul, make_tuser, pack_lanes, phasor, rnd, sat, wrap)
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 DEGREE = 65536 / 360
@@ -204,6 +204,82 @@ def test_register_rules():
     assert model.read(ADDRESS_STATUS) == 4
     model.write(ADDRESS_DROP_COUNT, 0x1234)
     assert model.read(ADDRESS_DROP_COUNT) == 0
+
+
+# PILOT CHECK
+
+def test_pilot_error_is_dropped_and_counted_once():
+    model = single_pair_model(0, 11, 1)
+    send(model, 0, rotated(12000, 0), True, False, True)
+    send(model, 11, rotated(12000, 40), True, False, True)
+    state = model.tracking[0]
+    send(model, 5, rotated(12000, 90), True, False, True)
+    assert model.read(ADDRESS_STATUS) == STATUS_PILOT
+    assert model.read(ADDRESS_DROP_COUNT) == 1
+    assert model.tracking[0] == state
+    assert not model.seen[0] and model.correlation[0] == [0, 0]
+
+    # data beats are not checked
+    assert len(send(model, 5, rotated(3000, 10), True, True, False)) == 1
+    assert model.read(ADDRESS_DROP_COUNT) == 1
+
+    model.write(ADDRESS_STATUS, 0xFFFFFFF7)
+    assert model.read(ADDRESS_STATUS) == STATUS_PILOT
+    model.write(ADDRESS_STATUS, STATUS_PILOT)
+    assert model.read(ADDRESS_STATUS) == 0
+
+
+def test_pilot_error_sets_only_the_older_bit():
+    model = single_pair_model(0, 11, 1)
+    model.write(4 * 1 + 2, 0x000000B0)
+    model.beat(make_tuser(1, 5, 0, True), 0, True)
+    assert model.read(ADDRESS_STATUS) == STATUS_DROPPED
+    assert model.read(ADDRESS_DROP_COUNT) == 1
+
+    model.write(ADDRESS_STATUS, 15)
+    model.write(ADDRESS_DROP_COUNT, 0)
+    model.beat(make_tuser(0, 5, 2, True), 0, True)
+    assert model.read(ADDRESS_STATUS) == STATUS_RANGE
+    assert model.read(ADDRESS_DROP_COUNT) == 1
+
+
+@pytest.mark.parametrize("third", [4, 13])
+def test_third_dmrs_symbol_leaves_the_drift_alone(third):
+    plain = single_pair_model(0, 11, 1)
+    checked = single_pair_model(0, 11, 1)
+    for model in (plain, checked):
+        send(model, 0, rotated(12000, 0), True, False, True)
+        send(model, 11, rotated(12000, 150), True, False, True)
+        send(model, 0, rotated(12000, 30), False, False, True)
+
+    order = [(third, 100), (11, 190)] if third < 11 else [(11, 190), (third, 100)]
+    for symbol, degrees in order:
+        send(checked, symbol, rotated(12000, degrees), False, False, True)
+    send(plain, 11, rotated(12000, 190), False, False, True)
+
+    assert checked.tracking[0] == plain.tracking[0]
+    assert vars(checked.ramp[0]) == vars(plain.ramp[0])
+    assert checked.read(ADDRESS_STATUS) == STATUS_PILOT
+
+
+def test_pilot_case_has_each_kind_of_error(monkeypatch):
+    drops = []
+    monkeypatch.setattr(RcbModel, "drop", lambda model, status_bit: drops.append(status_bit))
+    contexts, commands, _, _ = gen_cases.parse_case(*case_paths("pilot"))
+    model = RcbModel(contexts)
+    kinds = set()
+    for command in commands:
+        if command[0] == "W":
+            model.write(command[1], command[2])
+        elif command[0] == "B":
+            drops.clear()
+            model.beat(*command[1:])
+            tuser = command[1]
+            entry = model.table[tuser & 0x1F]
+            if tuser >> 21 & 1 and (tuser >> 5 & 0xF) not in (entry.dmrs1, entry.dmrs2):
+                kinds.add((tuple(drops), bool(tuser >> 22 & 1)))
+    assert kinds == {((STATUS_PILOT,), True), ((STATUS_PILOT,), False), ((STATUS_DROPPED,), False),
+                     ((STATUS_RANGE,), False)}
 
 
 # CASES

@@ -31,7 +31,8 @@ module rcb_ctx_table #(
 
   // DROP EVENTS
   input  logic        drop_disabled,
-  input  logic        drop_range
+  input  logic        drop_range,
+  input  logic        drop_pilot
 );
 
   localparam logic [11:0] INFO_ADDRESS = 12'h800;
@@ -48,7 +49,7 @@ module rcb_ctx_table #(
   logic [2:0]  gain [32];
   logic        enable [32];
 
-  logic [2:0]  status;        // config, range, dropped
+  logic [3:0]  status;        // pilot, config, range, dropped
   logic [15:0] drop_count;
 
   // ADDRESS DECODE
@@ -174,18 +175,18 @@ module rcb_ctx_table #(
   // STATUS AND DROP COUNTER
   // A STATUS write clears the bits set in its data, but an error in the same cycle keeps its bit.
   logic       config_error;
-  logic [2:0] status_clear;
+  logic [3:0] status_clear;
   logic       drop;
 
   assign config_error = enable[word_context] & (acc_word | ref_word | (ctrl_word & ctrl_enable));
-  assign status_clear = status_write ? access_wdata[2:0] : 3'd0;
-  assign drop = drop_disabled | drop_range;
+  assign status_clear = status_write ? access_wdata[3:0] : 4'd0;
+  assign drop = drop_disabled | drop_range | drop_pilot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status <= (status & ~status_clear) | {config_error, drop_range, drop_disabled};
+      status <= (status & ~status_clear) | {drop_pilot, config_error, drop_range, drop_disabled};
     end
   end
 
@@ -216,7 +217,7 @@ module rcb_ctx_table #(
     end else if (access_address == INFO_ADDRESS) begin
       read_value = 32'(CONTEXTS);
     end else if (access_address == STATUS_ADDRESS) begin
-      read_value = {29'd0, status};
+      read_value = {28'd0, status};
     end else if (access_address == DROP_COUNT_ADDRESS) begin
       read_value = {16'd0, drop_count};
     end

@@ -27,6 +27,7 @@ module rcb_in #(
   // DROP EVENTS
   output logic        drop_disabled,
   output logic        drop_range,
+  output logic        drop_pilot,
 
   // ISSUE STAGE
   output logic        iss_valid,
@@ -65,7 +66,7 @@ module rcb_in #(
   localparam int CREDIT_BITS = count_bits(CREDITS);
 
   typedef struct packed {
-    logic        good;                             // neither disabled nor out of range
+    logic        good;                             // not disabled, out of range or a pilot error
     logic        dmrs;
     logic        first;
     logic        last;
@@ -195,6 +196,7 @@ module rcb_in #(
   logic        in_range;
   logic        after_dmrs1;
   logic        after_dmrs2;
+  logic        pilot_error;
   logic [9:0]  base_offset;
   logic [9:0]  symbol_offset;
   skid_entry_t skid_input;
@@ -204,12 +206,13 @@ module rcb_in #(
   assign in_range = ~pair_index[11] & (pair_index[10:0] < look_width);
   assign after_dmrs1 = look_symbol > look_dmrs1;
   assign after_dmrs2 = look_symbol > look_dmrs2;
+  assign pilot_error = look_dmrs & (look_symbol != look_dmrs1) & (look_symbol != look_dmrs2);
   assign base_offset = look_acc_base + pair_index[9:0];
   assign symbol_offset = {6'b0, look_symbol} * look_width[9:0]
                        - (look_width[9:0] & {10{after_dmrs1}})
                        - (look_width[9:0] & {10{after_dmrs2}});
 
-  assign skid_input.good = enabled & in_range;
+  assign skid_input.good = enabled & in_range & ~pilot_error;
   assign skid_input.dmrs = look_dmrs;
   assign skid_input.first = look_first;
   assign skid_input.last = look_last;
@@ -229,9 +232,11 @@ module rcb_in #(
     if (!rst_n) begin
       drop_disabled <= 1'b0;
       drop_range <= 1'b0;
+      drop_pilot <= 1'b0;
     end else begin
       drop_disabled <= look_valid & ~enabled;
       drop_range <= look_valid & enabled & ~in_range;
+      drop_pilot <= look_valid & enabled & in_range & pilot_error;
     end
   end
 

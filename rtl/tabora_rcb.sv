@@ -95,6 +95,7 @@ module tabora_rcb #(
   logic [2:0]  sweep_gain;
   logic        drop_disabled;
   logic        drop_range;
+  logic        drop_pilot;
 
   rcb_ctx_table #(
     .CONTEXTS (CONTEXTS)
@@ -120,7 +121,8 @@ module tabora_rcb #(
     .sweep_dmrs2    (sweep_dmrs2),
     .sweep_gain     (sweep_gain),
     .drop_disabled  (drop_disabled),
-    .drop_range     (drop_range)
+    .drop_range     (drop_range),
+    .drop_pilot     (drop_pilot)
   );
 
   // INPUT STAGE
@@ -164,6 +166,7 @@ module tabora_rcb #(
     .table_dmrs2      (table_dmrs2),
     .drop_disabled    (drop_disabled),
     .drop_range       (drop_range),
+    .drop_pilot       (drop_pilot),
     .iss_valid        (iss_valid),
     .iss_data         (iss_data),
     .iss_reference    (iss_reference),

@@ -15,19 +15,3 @@ tabora_rcb,setup_slack_ns,0.027569
 tabora_rcb,synth_cells,45887
 tabora_rcb,timed_endpoints,63762
 tabora_rcb,wire_length_um,385297
-tabora_rcb_pilot,bench_cycles,67066
-tabora_rcb_pilot,bench_estimate_latency_cycles,59
-tabora_rcb_pilot,bench_re_per_cycle,2
-tabora_rcb_pilot,cell_area_um2,10200.4
-tabora_rcb_pilot,core_area_um2,29122.6
-tabora_rcb_pilot,die_area_um2,30984.4
-tabora_rcb_pilot,excepted_endpoints,7516
-tabora_rcb_pilot,exceptions,26
-tabora_rcb_pilot,hold_slack_ns,0.010747
-tabora_rcb_pilot,max_delays_ns,3.8138
-tabora_rcb_pilot,period_ns,0.8138
-tabora_rcb_pilot,power_mw,66.2855
-tabora_rcb_pilot,setup_slack_ns,0.027569
-tabora_rcb_pilot,synth_cells,45881
-tabora_rcb_pilot,timed_endpoints,63770
-tabora_rcb_pilot,wire_length_um,385563

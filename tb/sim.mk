@@ -5,7 +5,7 @@ TB_TOP := tabora_rcb_tb
 TB_FILES ?= tb/tabora_rcb_tb.sv
 TB_PERIOD_NS := 0.8138
 TB_RUNS := workload backpressure bubbles core_reset cfg_reset regport errors review wrap_carrier \
-  saturation ctx_write $(ECO_RUNS)
+  saturation ctx_write pilot
 TB_ARGS ?=
 
 # The clock gate cell comes from the library in sign-off, and from this model in our own runs.
@@ -67,12 +67,3 @@ $(NETLIST_CELLS): $(STAMP_DIR)/final scripts/netlist_cells.py scripts/scan_shift
 $(addprefix sim-netlist-,$(TB_RUNS)): sim-netlist-%: $(NETLIST_CELLS)
 	@$(call SIMULATE_BENCH,$(TB_TOP),$(NETLIST_SOURCES),$(call tb_plusargs,$*)) > $(NETLIST_SIM_DIR)/$*.log 2>&1; \
 	  $(call tb_verdict,$(NETLIST_SIM_DIR)/$*.log,$*)
-
-# The demo runs the pilot check's run on release 1.1's routed netlist, which lacks the check,
-# and must see it fail.
-.PHONY: sim-netlist-demo
-sim-netlist-demo: $(NETLIST_CELLS)
-	@$(call SIMULATE_BENCH,$(TB_TOP),$(NETLIST_CELLS) $(MACRO_MODELS) $(FROZEN_FLOW_DIR)/pnr/final.v $(TB_FILES),$(call tb_plusargs,pilot)) \
-	  > $(NETLIST_SIM_DIR)/demo.log 2>&1; \
-	  grep -m3 '^BENCH FAIL' $(NETLIST_SIM_DIR)/demo.log; \
-	  grep -q '^BENCH FAIL' $(NETLIST_SIM_DIR)/demo.log

@@ -197,6 +197,14 @@ module tabora_rcb_tb;
     end
   end
 
+  realtime clk_rise = 0.0;
+  realtime clk_period_seen = 0.0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
   // The register clock starts at an odd offset, so that its edges sweep across the core clock.
   initial begin
     #1.37;
@@ -1271,6 +1279,189 @@ module tabora_rcb_tb;
     end
   endtask
 
+  // PILOT ERRORS AGAINST REGISTER WRITES
+  // A pilot error is offered at a chosen core clock edge, counted from the first edge after the
+  // cfg_clk edge that samples the write's request. That edge is picked in the same place of the
+  // core clock every time, so the write is performed the same number of core cycles after it and
+  // the same beat meets it in every trial.
+  localparam real SAMPLE_PHASE_LOW = 0.15;   // sampling edge, share of the core period after an edge
+  localparam real SAMPLE_PHASE_HIGH = 0.45;
+  localparam int  BURST_FIRST = -8;          // calibration burst, edges around the sampling edge
+  localparam int  BURST_BEATS = 96;
+
+  realtime sample_time = 0.0;
+  bit      sample_chosen = 1'b0;
+
+  function automatic real clk_phase(input realtime when);
+    real cycles_after;
+    cycles_after = (when - clk_rise) / clk_period_seen;
+    return cycles_after - $floor(cycles_after);
+  endfunction
+
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] tuser,
+                             input int first_edge, input int beats);
+    logic [31:0] read_data;
+    bit completed;
+    int ahead;
+    int edge_index;
+    bit accepted;
+
+    sample_chosen = 1'b0;
+    fork
+      begin
+        acquire_port();
+        while (cfg_ack !== 1'b0) @(posedge cfg_clk);
+        do begin
+          @(posedge cfg_clk);
+        end while (clk_phase($realtime + 2.0 * cfg_period_ns) < SAMPLE_PHASE_LOW ||
+                   clk_phase($realtime + 2.0 * cfg_period_ns) > SAMPLE_PHASE_HIGH);
+        sample_time = $realtime + 2.0 * cfg_period_ns;
+        sample_chosen = 1'b1;
+        @(posedge cfg_clk);
+        cfg_drive_point();
+        port_access(1'b1, address, data, read_data, completed, 1'b1);
+        release_port();
+        if (!completed) fail($sformatf("timed write of %h to %h not completed", data, address));
+      end
+      begin
+        wait (sample_chosen);
+        clk_edge();
+        ahead = int'($floor((sample_time - $realtime) / clk_period_seen)) + 1;
+        edge_index = -ahead;
+        clk_drive_point();
+        if (first_edge <= edge_index) begin
+          fail($sformatf("beat edge %0d is too early for the timed write", first_edge));
+        end
+        while (edge_index < first_edge + beats - 1) begin
+          s_axis_tvalid = edge_index + 1 >= first_edge;
+          s_axis_tuser = tuser;
+          s_axis_tdata = {32'(edge_index), 32'h0fa0_0bb8};
+          s_axis_tlast = edge_index + 1 == first_edge + beats - 1;
+          clk_edge();
+          edge_index++;
+          accepted = s_axis_tready === 1'b1;
+          clk_drive_point();
+          if (s_axis_tvalid && !accepted) begin
+            fail($sformatf("pilot error not accepted at its edge %0d", edge_index));
+          end
+        end
+        s_axis_tvalid = 1'b0;
+        s_axis_tlast = 1'b0;
+      end
+    join
+    wait_quiet();
+  endtask
+
+  // A DROP_COUNT write inside a burst of pilot errors keeps the count of the beats from its own
+  // cycle on, which gives the edge of the beat that meets a write. Single errors at that edge and
+  // one edge earlier then give both outcomes of STATUS and of DROP_COUNT.
+  task automatic pilot_write_test();
+    int spare;
+    logic [31:0] tuser;
+    logic [31:0] read_data;
+    int meeting_edge;
+
+    spare = spare_context();
+    if (spare < 0) begin
+      fail("no spare context for the pilot errors");
+      return;
+    end
+    register_write(12'(4 * spare + 2), 32'h0);
+    register_write(12'(4 * spare), 32'h0008_0000);
+    register_write(12'(4 * spare + 1), 32'h0);
+    register_write(12'(4 * spare + 2), ENABLE | 32'h0000_00b0);
+    tuser = {10'd0, 1'b1, 12'd0, 4'd5, 5'(spare)};
+    register_write(STATUS, 32'hf);
+    register_write(DROP_COUNT, 32'h0);
+
+    // Calibration
+    timed_write(DROP_COUNT, 32'h0, tuser, BURST_FIRST, BURST_BEATS);
+    register_read(DROP_COUNT, read_data);
+    if (read_data < 1 || read_data >= BURST_BEATS) begin
+      fail($sformatf("DROP_COUNT %0d after a write inside a burst of %0d pilot errors", read_data, BURST_BEATS));
+      return;
+    end
+    meeting_edge = BURST_FIRST + BURST_BEATS - int'(read_data);
+    $display("a write meets the pilot error accepted at edge %0d of its sampling edge", meeting_edge);
+    check_read(STATUS, 32'h8, "STATUS after the burst of pilot errors");
+
+    // STATUS clear
+    register_write(DROP_COUNT, 32'h0);
+    timed_write(STATUS, 32'h8, tuser, meeting_edge, 1);
+    check_read(STATUS, 32'h8, "STATUS cleared in the cycle of a pilot error");
+    check_read(DROP_COUNT, 32'h1, "DROP_COUNT after a pilot error and a STATUS clear");
+    timed_write(STATUS, 32'h8, tuser, meeting_edge - 1, 1);
+    check_read(STATUS, 32'h0, "STATUS cleared a cycle after a pilot error");
+    check_read(DROP_COUNT, 32'h2, "DROP_COUNT after a second pilot error");
+
+    // DROP_COUNT write
+    timed_write(DROP_COUNT, 32'h1234, tuser, meeting_edge, 1);
+    check_read(DROP_COUNT, 32'h1, "DROP_COUNT written in the cycle of a pilot error");
+    timed_write(DROP_COUNT, 32'h1234, tuser, meeting_edge - 1, 1);
+    check_read(DROP_COUNT, 32'h0, "DROP_COUNT written a cycle after a pilot error");
+    check_read(STATUS, 32'h8, "STATUS after the DROP_COUNT writes");
+  endtask
+
+  // STATUS AFTER RESETS
+  // STATUS holds pilot, range and config when each reset ends, and is read by a request raised in
+  // the first cycle after it.
+  task automatic status_reset_test();
+    int spare;
+    logic [31:0] read_data;
+    bit completed;
+
+    spare = spare_context();
+    if (spare < 0) begin
+      fail("no spare context for the errors before the resets");
+      return;
+    end
+    register_write(STATUS, 32'hf);
+    register_write(DROP_COUNT, 32'h0);
+    register_write(12'(4 * spare), 32'h0);
+
+    // a pilot error, then one out of range
+    clk_edge();
+    clk_drive_point();
+    for (int n = 0; n < 2; n++) begin
+      s_axis_tuser = {10'd0, 1'b1, 12'(16 * n), 4'd5, 5'(spare)};
+      s_axis_tlast = n == 1;
+      s_axis_tvalid = 1'b1;
+      clk_edge();
+      if (s_axis_tready !== 1'b1) fail("beat before the resets not accepted");
+      clk_drive_point();
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    wait_quiet();
+    check_read(STATUS, 32'he, "STATUS with pilot, range and config set");
+    check_read(DROP_COUNT, 32'h2, "DROP_COUNT before the resets");
+
+    cfg_reset_assert();
+    cfg_reset_release();
+    acquire_port();
+    relax_ack_limit = 1'b1;
+    port_access(1'b0, STATUS, '0, read_data, completed, 1'b1);
+    relax_ack_limit = 1'b0;
+    release_port();
+    if (!completed) fail("STATUS read in the first cycle after a register-port reset not completed");
+    else if (read_data !== 32'he) begin
+      fail($sformatf("STATUS read %h in the first cycle after a register-port reset, expected 0000000e", read_data));
+    end
+
+    wait_quiet();
+    core_reset_assert();
+    repeat (12) @(posedge clk);
+    acquire_port();
+    core_reset_release();
+    port_access(1'b0, STATUS, '0, read_data, completed, 1'b1);
+    release_port();
+    if (!completed) fail("STATUS read in the first cycle after a core reset not completed");
+    else if (read_data !== 32'h0) begin
+      fail($sformatf("STATUS read %h in the first cycle after a core reset, expected 00000000", read_data));
+    end
+    check_read(DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
+  endtask
+
   // RUNS
   initial begin
     string names[$];
@@ -1311,6 +1502,11 @@ module tabora_rcb_tb;
       "wrap_carrier": names = '{"wrap", "carrier"};
       "saturation":   names = '{"saturation", "distances"};
       "ctx_write":    context_write_test("dr3_bubbles");
+      "pilot": begin
+        run_case("pilot");
+        pilot_write_test();
+        status_reset_test();
+      end
       default: begin
         if ($value$plusargs("case=%s", case_name)) begin
           run_case(case_name);
