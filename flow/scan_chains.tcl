@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] util.tcl]
 
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,9 +34,14 @@ proc centre {inst} {
 
 set domains {clk {} cfg_clk {}}
 set second_stage {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $domains $port]} { fail "scan flop $name is clocked from '$port'" }
   # A synchronizer's second stage follows its first stage in the chain, so that the first
@@ -87,7 +92,8 @@ set placed 0
 foreach chain $chains { incr placed [llength $chain] }
 set expected 0
 foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr expected } }
-if {$placed != $expected} { fail "chains hold $placed of $expected scan flops" }
+if {$placed + $spare_flops != $expected} { fail "chains hold $placed of $expected scan flops with $spare_flops spares left out" }
+puts "Scan flops: $placed in chains, $spare_flops spares left out"
 
 # OLD SCAN OUTPUT DRIVERS
 # The scan outputs are tied low until now. Their drivers are removed back to the tie cell.

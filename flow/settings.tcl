@@ -78,6 +78,29 @@ set eco_hold_margin 12
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# SPARE CELLS
+# Groups stand on a regular grid over the core. Points that fall on a macro, its halo or a bank's
+# pin channel get no group. Each kind is listed with its thresholds, one cell each, and every
+# spare input is tied low to one of the group's tie cells.
+set spare_grid {17 4}              ;# columns and rows over the core
+set spare_kinds {
+  sdfh  {SDFHx1 L R}
+  inv   {INVx1 L R R}
+  buf   {BUFx2 L R}
+  and2  {AND2x2 L R}
+  and3  {AND3x1 R}
+  nand2 {NAND2x1 L R}
+  nand3 {NAND3x1 L R}
+  nor2  {NOR2x1 L R}
+  nor3  {NOR3x1 R}
+  ao21  {AO21x1 R}
+  oai21 {OAI21x1 R}
+  ao22  {AO22x1 R}
+  xnor2 {XNOR2x1 L L R R}
+}
+set spare_tie {TIELOx1 R R R}
+set spare_radius 6.0               ;# um from a group's grid point that its cells may stand
+
 # SCAN
 set scan_chain_count 8             ;# chains 0 to 6 on clk, chain 7 on cfg_clk
 set scan_out_buffer BUFx2_ASAP7_75t_R

@@ -49,29 +49,54 @@ proc fail {message} {
 
 # CHECKS
 # Scan inputs stay open until the chains are stitched, so open SI pins are left out of the
-# count of unconstrained endpoints.
+# count of unconstrained endpoints. Spare flops have their clocks tied, so their pins are
+# counted apart by name.
 proc check_constraints {stage} {
   with_output_to_variable clocks { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }
   with_output_to_variable endpoints { check_setup -verbose -unconstrained_endpoints }
   set block [ord::get_db_block]
   set unconstrained {}
+  set spare_pins {}
   foreach line [split $endpoints \n] {
     if {![regexp {^\s+(\S+)$} $line -> pin]} continue
     # An input that nothing reads shows up as an endpoint once the tree is built.
     set bterm [$block findBTerm $pin]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} continue
+    if {[string match spare_*_sdfh_*/* $pin]} {
+      lappend spare_pins $pin
+      continue
+    }
     if {[regexp {^(.*)/SI$} $pin -> name]} {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} continue
     }
     lappend unconstrained $pin
   }
+  set faults {}
+  set heading ""
+  set listed 0
+  foreach line [concat [split $clocks \n] end] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      incr listed
+      if {[string match spare_*_sdfh_*/* $pin]} {
+        lappend spare_pins $pin
+      } else {
+        lappend faults "$heading $pin"
+      }
+      continue
+    }
+    if {$heading ne "" && !$listed} { lappend faults $heading }
+    set heading [string trim $line]
+    set listed 0
+  }
   set file [open $::report_dir/$stage.check_setup.rpt w]
   puts $file $clocks
   puts $file "unconstrained endpoints: [llength $unconstrained]"
+  puts $file "spare flop pins, not counted: [llength $spare_pins]"
   foreach pin $unconstrained { puts $file "  $pin" }
   close $file
-  if {[string trim $clocks] ne ""} {
+  if {[llength $faults]} {
     puts $clocks
     fail "check_setup found clock faults or loops"
   }
