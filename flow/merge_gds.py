@@ -38,5 +38,8 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0 and cell.is_top():
         cell.prune_cell()
 
-top.write(out)
+# Without time stamps the stream is the same at every build, so its digest can be matched.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+top.write(out, save_options)
 print(f"wrote {out} with {layout.cells()} cells")

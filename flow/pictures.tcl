@@ -67,15 +67,39 @@ foreach unit [dict keys $units] {
   if {![dict exists $counts $unit]} { error "no cell of $unit is in the layout" }
 }
 
+# SPARE GROUPS
+# A group's 27 cells take about 2 um, too small to see at this scale, so each group is also
+# ringed in white at the centre of its cells.
+set groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} continue
+  gui::highlight_inst [$inst getName] 5
+  lassign [$inst getLocation] x y
+  dict lappend groups $group [list $x $y]
+}
+if {![dict size $groups]} { error "no spare group is in the layout" }
+dict for {group places} $groups {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  set centre [list [ord::dbu_to_microns [expr {round($x / [llength $places])}]] [ord::dbu_to_microns [expr {round($y / [llength $places])}]]]
+  add_label -position $centre -anchor "center" -color white -size 12 "\u25cb"
+}
+
 # LEGEND
 set legend_y [expr {-$margin - 8.0}]
-set step [expr {$die_width / [dict size $units]}]
+set step [expr {$die_width / ([dict size $units] + 1)}]
 set x 0.0
 dict for {unit colour} $units {
   add_label -position [list $x $legend_y] -anchor "left center" -color [lindex $colour 2] -size 14 "\u2588"
   add_label -position [list [expr {$x + 7.5}] $legend_y] -anchor "left center" -color white -size 11 $unit
   set x [expr {$x + $step}]
 }
+add_label -position [list $x $legend_y] -anchor "left center" -color white -size 14 "\u25cb"
+add_label -position [list [expr {$x + 7.5}] $legend_y] -anchor "left center" -color white -size 11 spares
 set legend_view [lreplace $view 1 1 [expr {$legend_y - 5.0}]]
 save_image -area $legend_view -width 1000 $report_dir/layout.png
 
@@ -85,4 +109,5 @@ puts $file [format "%-10s %-10s %6s" unit colour cells]
 dict for {unit colour} $units {
   puts $file [format "%-10s %-10s %6d" $unit [lindex $colour 1] [dict get $counts $unit]]
 }
+puts $file [format "%-10s %-10s %6d groups" spares white [dict size $groups]]
 close $file
