@@ -1279,14 +1279,14 @@ module tabora_rcb_tb;
     end
   endtask
 
-  // PILOT ERRORS AGAINST REGISTER WRITES
+  // PILOT ERRORS AGAINST REGISTER ACCESSES
   // A pilot error is offered at a chosen core clock edge, counted from the first edge after the
-  // cfg_clk edge that samples the write's request. That edge is picked in the same place of the
-  // core clock every time, so the write is performed the same number of core cycles after it and
-  // the same beat meets it in every trial.
+  // cfg_clk edge that samples the access's request. That edge is picked in the same place of the
+  // core clock every time, so the access is performed the same number of core cycles after it and
+  // the same beat meets it in every trial, for a read as for a write.
   localparam real SAMPLE_PHASE_LOW = 0.15;   // sampling edge, share of the core period after an edge
   localparam real SAMPLE_PHASE_HIGH = 0.45;
-  localparam int  BURST_FIRST = -8;          // calibration burst, edges around the sampling edge
+  localparam int  BURST_FIRST = -8;          // burst of pilot errors, edges around the sampling edge
   localparam int  BURST_BEATS = 96;
 
   realtime sample_time = 0.0;
@@ -1298,9 +1298,9 @@ module tabora_rcb_tb;
     return cycles_after - $floor(cycles_after);
   endfunction
 
-  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] tuser,
-                             input int first_edge, input int beats);
-    logic [31:0] read_data;
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [31:0] tuser, input int first_edge, input int beats,
+                              output logic [31:0] read_data);
     bit completed;
     int ahead;
     int edge_index;
@@ -1319,9 +1319,9 @@ module tabora_rcb_tb;
         sample_chosen = 1'b1;
         @(posedge cfg_clk);
         cfg_drive_point();
-        port_access(1'b1, address, data, read_data, completed, 1'b1);
+        port_access(write, address, data, read_data, completed, 1'b1);
         release_port();
-        if (!completed) fail($sformatf("timed write of %h to %h not completed", data, address));
+        if (!completed) fail($sformatf("timed access to %h not completed", address));
       end
       begin
         wait (sample_chosen);
@@ -1330,7 +1330,7 @@ module tabora_rcb_tb;
         edge_index = -ahead;
         clk_drive_point();
         if (first_edge <= edge_index) begin
-          fail($sformatf("beat edge %0d is too early for the timed write", first_edge));
+          fail($sformatf("beat edge %0d is too early for the timed access", first_edge));
         end
         while (edge_index < first_edge + beats - 1) begin
           s_axis_tvalid = edge_index + 1 >= first_edge;
@@ -1352,15 +1352,17 @@ module tabora_rcb_tb;
     wait_quiet();
   endtask
 
-  // A DROP_COUNT write inside a burst of pilot errors keeps the count of the beats from its own
-  // cycle on, which gives the edge of the beat that meets a write. Single errors at that edge and
-  // one edge earlier then give both outcomes of STATUS and of DROP_COUNT.
-  task automatic pilot_write_test();
-    int spare;
-    logic [31:0] tuser;
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] tuser,
+                             input int first_edge, input int beats);
     logic [31:0] read_data;
-    int meeting_edge;
+    timed_access(1'b1, address, data, tuser, first_edge, beats, read_data);
+  endtask
 
+  // The spare context is enabled with dmrs1 0 and dmrs2 11, so its DMRS beats in symbol 5 are
+  // pilot errors.
+  task automatic pilot_context(output logic [31:0] tuser);
+    int spare;
+    tuser = '0;
     spare = spare_context();
     if (spare < 0) begin
       fail("no spare context for the pilot errors");
@@ -1371,19 +1373,38 @@ module tabora_rcb_tb;
     register_write(12'(4 * spare + 1), 32'h0);
     register_write(12'(4 * spare + 2), ENABLE | 32'h0000_00b0);
     tuser = {10'd0, 1'b1, 12'd0, 4'd5, 5'(spare)};
+  endtask
+
+  // A DROP_COUNT read inside a burst of pilot errors returns the drops before its own core cycle,
+  // which gives the edge of the beat whose drop falls in that cycle. A write whose request is
+  // sampled at the same point of the core clock is performed in the same cycle, so that edge is
+  // found without either same-cycle rule of a write. Single errors at it and one edge earlier then
+  // give both outcomes of STATUS and of DROP_COUNT.
+  task automatic pilot_write_test();
+    logic [31:0] tuser;
+    logic [31:0] read_data;
+    int meeting_edge;
+
+    pilot_context(tuser);
+    if (tuser == '0) return;
     register_write(STATUS, 32'hf);
     register_write(DROP_COUNT, 32'h0);
 
-    // Calibration
-    timed_write(DROP_COUNT, 32'h0, tuser, BURST_FIRST, BURST_BEATS);
-    register_read(DROP_COUNT, read_data);
+    // Meeting edge
+    timed_access(1'b0, DROP_COUNT, '0, tuser, BURST_FIRST, BURST_BEATS, read_data);
     if (read_data < 1 || read_data >= BURST_BEATS) begin
-      fail($sformatf("DROP_COUNT %0d after a write inside a burst of %0d pilot errors", read_data, BURST_BEATS));
+      fail($sformatf("DROP_COUNT read %0d inside a burst of %0d pilot errors", read_data, BURST_BEATS));
       return;
     end
-    meeting_edge = BURST_FIRST + BURST_BEATS - int'(read_data);
-    $display("a write meets the pilot error accepted at edge %0d of its sampling edge", meeting_edge);
-    check_read(STATUS, 32'h8, "STATUS after the burst of pilot errors");
+    meeting_edge = BURST_FIRST + int'(read_data);
+    $display("an access meets the pilot error accepted at edge %0d of its sampling edge", meeting_edge);
+    check_read(DROP_COUNT, 32'(BURST_BEATS), "DROP_COUNT after a burst of pilot errors");
+    check_read(STATUS, 32'h8, "STATUS after a burst of pilot errors");
+
+    // DROP_COUNT write inside a burst
+    timed_write(DROP_COUNT, 32'h0, tuser, BURST_FIRST, BURST_BEATS);
+    check_read(DROP_COUNT, 32'(BURST_FIRST + BURST_BEATS - meeting_edge),
+               "DROP_COUNT written inside a burst of pilot errors");
 
     // STATUS clear
     register_write(DROP_COUNT, 32'h0);
