@@ -768,6 +768,7 @@ module tabora_rcb_tb;
 
   task automatic start_case(input string name);
     load_case(name);
+    current_item = 0;
     out_index = 0;
     outputs_received = 0;
     abort_source = 1'b0;
@@ -1375,6 +1376,26 @@ module tabora_rcb_tb;
     tuser = {10'd0, 1'b1, 12'd0, 4'd5, 5'(spare)};
   endtask
 
+  task automatic pilot_burst(input logic [31:0] tuser, input int beats);
+    bit accepted;
+    clk_edge();
+    clk_drive_point();
+    for (int n = 0; n < beats; n++) begin
+      s_axis_tuser = tuser;
+      s_axis_tdata = {32'(n), 32'h0fa0_0bb8};
+      s_axis_tlast = n == beats - 1;
+      s_axis_tvalid = 1'b1;
+      do begin
+        clk_edge();
+        accepted = s_axis_tready === 1'b1;
+        clk_drive_point();
+      end while (!accepted);
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    wait_quiet();
+  endtask
+
   // A DROP_COUNT read inside a burst of pilot errors returns the drops before its own core cycle,
   // which gives the edge of the beat whose drop falls in that cycle. A write whose request is
   // sampled at the same point of the core clock is performed in the same cycle, so that edge is
@@ -1421,6 +1442,26 @@ module tabora_rcb_tb;
     timed_write(DROP_COUNT, 32'h1234, tuser, meeting_edge - 1, 1);
     check_read(DROP_COUNT, 32'h0, "DROP_COUNT written a cycle after a pilot error");
     check_read(STATUS, 32'h8, "STATUS after the DROP_COUNT writes");
+  endtask
+
+  // DROP COUNTER SATURATION BY PILOT ERRORS
+  task automatic pilot_saturation_test();
+    logic [31:0] tuser;
+
+    pilot_context(tuser);
+    if (tuser == '0) return;
+    register_write(STATUS, 32'hf);
+    register_write(DROP_COUNT, 32'h0);
+
+    pilot_burst(tuser, 65534);
+    check_read(DROP_COUNT, 32'hfffe, "DROP_COUNT one below its limit");
+    pilot_burst(tuser, 3);
+    check_read(DROP_COUNT, 32'hffff, "DROP_COUNT past its limit on pilot errors");
+    check_read(STATUS, 32'h8, "STATUS after pilot errors past the counter limit");
+
+    register_write(DROP_COUNT, 32'h0);
+    pilot_burst(tuser, 1);
+    check_read(DROP_COUNT, 32'h1, "DROP_COUNT after a write at its limit and one pilot error");
   endtask
 
   // STATUS AFTER RESETS
@@ -1483,6 +1524,112 @@ module tabora_rcb_tb;
     check_read(DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
   endtask
 
+  // PILOT ERRORS ACROSS A CORE RESET
+  // The case's own table writes give the beats that the model takes as pilot errors.
+  function automatic void find_pilot_errors(ref int items[$]);
+    bit          enabled[32];
+    logic [3:0]  dmrs1[32];
+    logic [3:0]  dmrs2[32];
+    logic [11:0] first_sc[32];
+    logic [10:0] width[32];
+    logic [31:0] data;
+    logic [11:0] subcarrier;
+    logic [3:0]  symbol;
+    int          c;
+
+    foreach (enabled[n]) begin
+      enabled[n] = 1'b0;
+      dmrs1[n] = '0;
+      dmrs2[n] = '0;
+      first_sc[n] = '0;
+      width[n] = '0;
+    end
+    items.delete();
+    foreach (stim[i]) begin
+      if (stim[i].kind == "W" && stim[i].field < 32'h80) begin
+        c = int'(stim[i].field[6:2]);
+        data = stim[i].data[31:0];
+        if (enabled[c] && !(stim[i].field[1:0] == 2'd2 && !data[31])) continue;
+        case (stim[i].field[1:0])
+          2'd0: width[c] = data[26:16];
+          2'd1: first_sc[c] = data[27:16];
+          2'd2: begin
+            dmrs1[c] = data[3:0];
+            dmrs2[c] = data[7:4];
+            enabled[c] = data[31];
+          end
+          default: ;
+        endcase
+      end else if (stim[i].kind == "B" && stim[i].field[21]) begin
+        c = int'(stim[i].field[4:0]);
+        subcarrier = stim[i].field[20:9];
+        symbol = stim[i].field[8:5];
+        if (enabled[c] && subcarrier >= first_sc[c] && 11'((subcarrier - first_sc[c]) >> 1) < width[c] &&
+            symbol != dmrs1[c] && symbol != dmrs2[c]) begin
+          items.push_back(i);
+        end
+      end
+    end
+  endfunction
+
+  // The case is cut by rst_n after the fourth of a row of back-to-back pilot errors with more
+  // beats behind it, so the reset lands while pilot errors are in the pipeline and, for a drop
+  // latency of up to four cycles, after earlier ones have set STATUS bit 3. STATUS is read by a
+  // request raised in the first cycle after the reset, and the case then runs again in full.
+  task automatic pilot_reset_test();
+    int pilot_items[$];
+    int cut;
+    int sent;
+    bit aborted;
+    logic [31:0] read_data;
+    bit completed;
+
+    start_case("pilot");
+    find_pilot_errors(pilot_items);
+    cut = -1;
+    for (int k = 3; k < pilot_items.size() && cut < 0; k++) begin
+      if (pilot_items[k] - pilot_items[k - 3] == 3 && !stim[pilot_items[k]].last &&
+          stim[pilot_items[k] + 1].kind == "B") begin
+        cut = pilot_items[k];
+        sent = k + 1;
+      end
+    end
+    if (cut < 0) begin
+      fail("the case has no row of pilot errors to cut");
+      return;
+    end
+
+    fork
+      run_stim(aborted);
+      begin
+        while (current_item <= cut) @(posedge clk);
+        abort_source = 1'b1;
+        $display("core reset after the pilot error of item %0d, %0d of %0d pilot errors and %0d output beats",
+                 cut, sent, pilot_items.size(), outputs_received);
+        core_reset_assert();
+      end
+    join
+    if (!aborted) begin
+      fail("the case ended before the core reset");
+      return;
+    end
+
+    repeat (8) @(posedge clk);
+    acquire_port();
+    core_reset_release();
+    port_access(1'b0, STATUS, '0, read_data, completed, 1'b1);
+    release_port();
+    if (!completed) fail("STATUS read in the first cycle after a core reset in traffic not completed");
+    else if (read_data !== 32'h0) begin
+      fail($sformatf("STATUS read %h in the first cycle after a core reset cut pilot errors, expected 00000000",
+                     read_data));
+    end
+    check_read(DROP_COUNT, 32'h0, "DROP_COUNT after a core reset cut pilot errors");
+
+    $display("case pilot runs again after the core reset");
+    run_case("pilot");
+  endtask
+
   // RUNS
   initial begin
     string names[$];
@@ -1526,7 +1673,9 @@ module tabora_rcb_tb;
       "pilot": begin
         run_case("pilot");
         pilot_write_test();
+        pilot_saturation_test();
         status_reset_test();
+        pilot_reset_test();
       end
       default: begin
         if ($value$plusargs("case=%s", case_name)) begin
