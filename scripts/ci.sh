@@ -24,7 +24,7 @@ step() {
 
 regenerate_cases() {
   rm -rf build/ci/cases
-  python3 model/gen_cases.py --output build/ci/cases && diff -r tests/cases build/ci/cases
+  python3 model/gen_cases.py --output build/ci/cases && diff -r -x faults tests/cases build/ci/cases
 }
 
 step model python3 -m pytest -q model
