@@ -8,3 +8,31 @@ gds = "build/flow/views/tabora_rcb.gds"
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_range.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_clear_write.patch"
+fails = "bench"
