@@ -58,6 +58,10 @@ Bench runs
    * - ``ctx_write``
      - ``dr3_bubbles``
      - table writes while a context streams, disabling mid-symbol
+   * - ``pilot``
+     - ``pilot``
+     - pilot errors, accesses in their cycle, saturation by pilot errors and
+       resets (section Pilot check in release 1.2)
 
 Every run also checks the AXI4-Stream rules on both streams, the
 register-port protocol, that no control output is unknown after reset, the
@@ -137,12 +141,12 @@ data gate's enable, and the bench caught both.
 Pilot check in release 1.2
 --------------------------
 
-Release 1.2's bench, model and cases are a patch in ``eco/`` like its RTL,
-and ``make ECO=pilot`` applies both to a copy. The cases were written from the
-interface description's Pilot check and Where requests meet sections by
-someone other than the RTL patch's author. The eleven release 1.1 case files
-come out of the patched model byte for byte, so every 1.1 run keeps its
-expected output. A twelfth run, ``pilot``, adds:
+The pilot cases were written from the interface description's Pilot check
+and Where requests meet sections by someone other than the RTL change's
+author. Release 1.2 carried the bench, model and cases as patches beside its
+RTL patch. They are now part of the sources, and ``pilot`` is the twelfth
+bench run. The eleven release 1.1 case files come out of the model byte for
+byte, so every 1.1 run keeps its expected output. The pilot run adds:
 
 .. list-table::
    :header-rows: 1
@@ -157,62 +161,151 @@ expected output. A twelfth run, ``pilot``, adds:
        error alone on a symbol's ``tlast`` beat with ``STATUS`` and
        ``DROP_COUNT`` read after the estimate hold, and bit 3 cleared on its
        own. Every output beat and read is the model's
+   * - meeting edge
+     - a ``DROP_COUNT`` read timed inside a burst of 96 pilot errors, which
+       gives the edge of the pilot error dropped in the access's core cycle,
+       and the burst's full count read afterwards
    * - same-cycle writes
-     - a ``STATUS`` write 1 to clear and a ``DROP_COUNT`` write in the core
-       cycle of a pilot error and one cycle later. The write's core cycle is
-       found from a burst of 96 pilot errors and the counter's own
-       same-cycle rule
+     - a ``STATUS`` write 1 to clear and a ``DROP_COUNT`` write at the
+       meeting edge and one edge earlier, and a ``DROP_COUNT`` write inside
+       a burst of 96, which must keep the errors from the meeting edge on
+   * - saturation
+     - 65,534 pilot errors read ``0xFFFE``, three more read ``0xFFFF`` with
+       ``STATUS`` at ``0x8``, and one more after a write reads 1
    * - reads after reset
      - ``STATUS`` at ``0xE`` read in the first cycle after a register-port
-       reset (unchanged) and after a core reset (zero)
+       reset (unchanged) and after a core reset while idle (zero)
+   * - reset in traffic
+     - case ``pilot`` cut by ``rst_n`` after the fourth of six back-to-back
+       pilot errors (item 448, 40 output beats out), ``STATUS`` read by a
+       request raised in the first cycle after the reset (zero),
+       ``DROP_COUNT`` zero, then the case again in full
 
-On the patched RTL the twelve runs pass in both simulators (4.6 s together
-in Verilator), all 26 estimate holds of the pilot run take exactly 59
-cycles, and lines and branches stay at 100%. The model's tests (39) pass,
-and each new one was seen to fail with the model's pilot check removed, its
-``STATUS`` clear cut back to three bits, or the check moved ahead of the
-range check.
+The expected values of the timed checks, the saturation and the reset in
+traffic come from the interface description's Register map, Pilot check and
+Where requests meet sections and from the specification's section Resets,
+and the rest from the model.
 
-The ``pilot`` run fails on release 1.1's RTL with ``read 00000000 from 801,
-expected 00000008``, and on the ECO's routed netlist it passes in four-state
-simulation. ``make sim-netlist-demo`` runs it on release 1.1's routed
-netlist, where it must fail. It also failed on six faults planted in copies
-of the patched RTL: the pilot bit set for a disabled context, set when out
-of range, a ``STATUS`` clear or a ``DROP_COUNT`` write that wins over a pilot
-error in the same cycle, the pilot bit without reset, and pilot drops not
-counted.
+How the meeting edge is found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The default mutant draw put no mutant in the changed lines, and its four
-survivors are those of release 1.1 (one moved from line 206 to 207 of
-``rcb_in``). It caught 26 of 30 and 20 of 20 in control logic. Draws with
-seeds 2 to 4 passed their bars, and one of them put a mutant in the pilot
-check, which the ``cfg_reset`` run caught. Their survivors outside the
-change were not examined. The planted faults above stand in for mutants in
-the new logic.
+The interface gives no number of cycles from a beat's acceptance to its drop,
+so the edge of the pilot error that meets an access has to be found from the
+registers. The bench starts each timed access on the ``cfg_clk`` edge whose
+sampling edge falls 0.15 to 0.45 of a core period after a core clock edge.
+The request then crosses at the same core edge every time, and the access is
+performed the same number of core cycles later, whether it reads or writes.
 
-CI's check of the ECO was seen to fail on the plan review's case E-3. With
-``eco/pilot-rtl.patch`` changed to compare the symbol with ``dmrs1`` twice,
-``signoff run signoff/tabora_rcb_pilot.toml --only bench``, which CI runs,
-failed every run (the pilot run with ``read 00000011 from 802, expected
-00000006``).
+Release 1.2's run took the edge from a ``DROP_COUNT`` write inside a burst,
+which rests on the counter's own same-cycle rule. A design in which writes win in
+both registers moved that edge by one and passed every same-cycle check. The
+edge now comes from a read. A ``DROP_COUNT`` read returns the count as it
+stood in its own core cycle, which is the number of errors dropped before it.
+With the burst starting at edge -8, a count of 8 puts the meeting edge at 0,
+which is what the RTL gives. The interface performs every access, read or
+write, in one core cycle after the same four-phase handshake, so a write with
+the same timing meets the same error, and neither same-cycle rule of a write
+enters.
 
-The ECO's equivalence with the patched RTL is the sign-off's: its ``equiv``
-check proves the ECO's netlist equal to the synthesized patched RTL register
-by register, and its ``rtl`` check compares it with the patched RTL itself.
+We kept this at the ports. The sign-off bench may not reach inside the
+design, and a reference to the core-side access strobe would tie the bench to
+one implementation's names.
+
+Results
+~~~~~~~
+
+On the RTL all twelve runs pass in both simulators. The twelve four-state
+runs took 3.9 s. In the sign-off command's bench check they took 25 s with
+the build, 6.6 s of it simulation, and the pilot run 1.2 s of that. All 67
+estimate holds of the pilot run take exactly 59 cycles. Lines (562) and
+branches (177) stay at 100%, and the mutant draw catches 26 of 30 and 20 of
+20 in control logic, with the four survivors of release 1.1. The model's 39
+tests pass and the regenerated cases equal ``tests/cases``.
+
+With a ``STATUS`` clear and a ``DROP_COUNT`` write that both win over a
+same-cycle pilot error, the pilot run passed before this change. It now
+fails in both simulators:
+
+.. code-block:: none
+
+   BENCH FAIL DROP_COUNT written inside a burst of pilot errors: read 00000057 from 802, expected 00000058
+   BENCH FAIL STATUS cleared in the cycle of a pilot error: read 00000000 from 801, expected 00000008
+   BENCH FAIL DROP_COUNT written in the cycle of a pilot error: read 00000000 from 802, expected 00000001
+
+Release 1.2 planted six faults in copies of its RTL in place of mutants in
+the pilot check, and the double fault above is the seventh. Each is now a
+patch under ``tests/cases/faults`` and a ``[[fault]]`` entry of the sign-off
+configuration that must fail the bench. The faults check passed, 7 of 7, in
+122 s. By hand, the pilot run failed on each in both simulators, with the
+same first message (the two-state run stops there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Patch
+     - First failure of the pilot run
+   * - pilot bit set for a disabled context
+     - ``pilot_enable``
+     - ``item 240: read 00000009 from 801, expected 00000001``
+   * - pilot bit set when out of range
+     - ``pilot_range``
+     - ``item 383: read 0000000a from 801, expected 00000002``
+   * - ``STATUS`` clear wins over a pilot error
+     - ``pilot_clear``
+     - ``STATUS cleared in the cycle of a pilot error: read 00000000 from
+       801, expected 00000008``
+   * - ``DROP_COUNT`` write wins over a pilot error
+     - ``pilot_write``
+     - ``DROP_COUNT written inside a burst of pilot errors: read 00000057
+       from 802, expected 00000058``
+   * - both of the above
+     - ``pilot_clear_write``
+     - as ``pilot_write``, then as ``pilot_clear``
+   * - pilot bit without reset
+     - ``pilot_reset``
+     - ``STATUS read 00000008 in the first cycle after a core reset,
+       expected 00000000``, then again after the reset in traffic
+   * - pilot drops not counted
+     - ``pilot_count``
+     - ``item 149: read 00000000 from 802, expected 00000006``
+
+The faults check names the ``errors`` run as the catch of the disabled and
+out-of-range faults, since that run fails first there. Two more changes, not
+kept as entries, were tried on the new checks. A counter without saturation
+fails with ``DROP_COUNT past its limit on pilot errors: read 00000001 from
+802, expected 0000ffff``, and a ``drop_pilot`` register left out of the core
+reset fails the reset in traffic with ``STATUS read 00000008``.
+
+The default mutant draw still puts no mutant in the pilot check's lines, so
+the fault entries stand in for mutants there.
+
+In release 1.2, CI's check of the ECO was seen to fail on the plan review's
+case E-3. With ``eco/pilot-rtl.patch`` changed to compare the symbol with
+``dmrs1`` twice, ``signoff run signoff/tabora_rcb_pilot.toml --only bench``,
+which CI then ran, failed every run (the pilot run with ``read 00000011 from
+802, expected 00000006``). The pilot run failed on release 1.1's RTL with
+``read 00000000 from 801, expected 00000008`` and passed on the ECO's routed
+netlist in four-state simulation. The ECO's equivalence with the patched RTL
+was the sign-off's ``equiv`` and ``rtl`` checks on that netlist.
 
 Weaknesses of the pilot run:
 
-- The same-cycle checks find the write's core cycle through the drop
-  counter's own rule, since the interface does not give the number of
-  cycles from acceptance to a drop. A design in which a write wins over a
-  same-cycle drop in both ``STATUS`` and ``DROP_COUNT`` passes them; it was
-  seen to pass. The checks hold the two registers to each other, not to an
-  absolute cycle.
+- The meeting edge rests on the read instead of the writes. A read must
+  return the count without the drop of its own cycle, and a read and a write
+  with the same request timing must be performed in the same core cycle. A
+  design whose reads also took in the drop of their own cycle, together with
+  writes that win in both registers, would still pass.
 - The drift is seen only through the outputs, so a third DMRS symbol that
   ran the loop twice shows as wrong output beats of that context rather
   than as a named fault.
-- ``STATUS`` is read after each reset while idle, not in mid-traffic, and
-  ``DROP_COUNT`` saturation is not reached with pilot errors.
+- After a register-port reset, ``STATUS`` is read only with the streams
+  quiet.
+- Where the reset in traffic falls among the pilot errors' drops depends on
+  the drop latency, which the interface does not give. Bit 3 is set before
+  the reset only for a latency of up to four cycles, and the idle read after
+  a core reset covers the bit for any latency.
+- Saturation is reached with bench traffic, not a model case.
 
 Own checks on bad inputs
 ------------------------
@@ -305,5 +398,6 @@ Known limits
 - The six-cycle rule for overlapping areas holds at the bank, which the
   bench cannot see. The ``overlap`` case relies on the model's bank analysis
   for its spacing, and bubbles only widen it.
-- ``DROP_COUNT`` saturation is reached only in the ``errors`` run's extra
-  traffic, not in a model case.
+- ``DROP_COUNT`` saturation is reached only in the extra traffic of the
+  ``errors`` and ``pilot`` runs, not in a model case, so its expected values
+  come from the register map rather than the model.
