@@ -202,15 +202,27 @@ PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
 
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl \
+  --spares-used flow/spares_used.txt
 check-floorplan: $(STAMP_DIR)/detail_place
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
-# The check must reject a layout in which one stream input has moved to the west edge.
+# The check must reject a layout in which one stream input has moved to the west edge, one
+# without spare group 20, and one in which an unused spare's input has left its tie net. The
+# spare cases must fail for that reason and no other.
 check-floorplan-demo: $(STAMP_DIR)/detail_place
 	awk '/- s_axis_tvalid \+ NET/ {moved = 1} moved && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEW]+/, "( 12 40000 ) N"); moved = 0} {print}' \
 	  $(PLACED_DEF) > $(PNR_DIR)/moved_pin.def
 	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/moved_pin.def
+	awk '/^ *- spare_20_/ {skip = 1} !skip {print} /;$$/ {skip = 0}' $(PLACED_DEF) > $(PNR_DIR)/missing_group.def
+	sed 's/ ( spare_20_nand2_0 A )//' $(PLACED_DEF) > $(PNR_DIR)/untied_spare.def
+	for case in missing_group:'group spare_20 is missing' untied_spare:'spare_20_nand2_0 is used (A off'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if $(CHECK_FLOORPLAN) --def $(PNR_DIR)/$$name.def > $(LOG_DIR)/floorplan_$$name.log; then \
+	    echo "floorplan check passed $$name.def"; exit 1; fi; \
+	  grep '^FAIL' $(LOG_DIR)/floorplan_$$name.log; \
+	  test "$$(grep -c '^FAIL' $(LOG_DIR)/floorplan_$$name.log)" = 1 && grep -qF "FAIL $$fault" $(LOG_DIR)/floorplan_$$name.log || exit 1; \
+	done
 
 # SCAN SHIFT
 # Every chain shifts a random pattern from scan_in to scan_out in the final netlist. The demo

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -17,22 +18,42 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_spare_kinds(path):
+    with open(path) as handle:
+        text = handle.read()
+    block = re.search(r"^set spare_kinds \{(.*?)^\}", text, re.M | re.S)
+    if not block:
+        sys.exit(f"error: no spare_kinds in {path}")
+    kinds = []
+    for kind, entry in re.findall(r"(\w+)\s+\{([^}]*)\}", block.group(1)):
+        base, *flavours = entry.split()
+        kinds.append((kind, base, flavours))
+    return kinds
+
+
+def read_lef_cells(paths):
+    cells = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
+                    pin = None
+                    cells[macro] = {"size": None, "pins": {}}
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = float(words[1]) * float(words[3])
-    return sizes
+                    cells[macro]["size"] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    cells[macro]["pins"][pin] = words[1]
+    return cells
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "blockages": 0, "soft_blockages": 0, "rows": [], "power_pins": []}
+    layout = {"components": {}, "pins": {}, "blockages": 0, "soft_blockages": 0, "channels": [], "rows": [], "power_pins": []}
     with open(path) as handle:
         text = handle.read()
     layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -49,10 +70,11 @@ def read_def(path):
         name, master, rest = match.groups()
         name = name.replace("\\", "")
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
         layout["components"][name] = {
             "master": master,
             "place": (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None,
-            "halo": "+ HALO" in rest,
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
         }
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for entry in pins.group(1).split(";") if pins else []:
@@ -88,6 +110,9 @@ def read_def(path):
                 layout["blockages"] += 1
                 if "+ SOFT" in entry:
                     layout["soft_blockages"] += 1
+                    rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                    if rect:
+                        layout["channels"].append(tuple(int(value) for value in rect.groups()))
     return layout
 
 
@@ -177,6 +202,118 @@ def trace_chains(layout, count):
     return chains
 
 
+# SPARE CELLS
+# Groups are numbered row by row from the south-west over the grid points that fall neither in a
+# macro halo nor in a pin channel. A spare with any input off its own group's tie nets is used,
+# and keeps its name, so the tie and chain rules hold for unused spares alone.
+
+
+def box_of(part, cells, dbu):
+    x, y, orient = part["place"]
+    width, height = cells[part["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def spare_points(grid, core, keep_outs):
+    columns, rows = (int(value) for value in grid.split())
+    x0, y0, x1, y1 = core
+    points = []
+    for row in range(rows):
+        for column in range(columns):
+            x = math.floor(x0 + (column + 0.5) * (x1 - x0) / columns + 0.5)
+            y = math.floor(y0 + (row + 0.5) * (y1 - y0) / rows + 0.5)
+            if not any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in keep_outs):
+                points.append((column, row, x, y))
+    return points
+
+
+def read_used_spares(path, faults):
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) < 2:
+                faults.append(f"{path} line {number}: {words[0]} has no note of what used it")
+            if words[0] in listed:
+                faults.append(f"{path} line {number}: {words[0]} is listed twice")
+            listed[words[0]] = " ".join(words[1:])
+    return listed
+
+
+def check_spares(layout, settings, kinds, cells, core, faults):
+    components = layout["components"]
+    nets = layout["nets"]
+    dbu = layout["dbu"]
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+    keep_outs = list(layout["channels"])
+    for part in components.values():
+        if part["halo"] and part["place"]:
+            x0, y0, x1, y1 = box_of(part, cells, dbu)
+            left, bottom, right, top = part["halo"]
+            keep_outs.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
+
+    tie_base, *tie_flavours = settings["spare_tie"].split()
+    members = [(kind, index, f"{base}_ASAP7_75t_{flavour}")
+               for kind, base, flavours in kinds for index, flavour in enumerate(flavours)]
+    members += [("tielo", index, f"{tie_base}_ASAP7_75t_{flavour}") for index, flavour in enumerate(tie_flavours)]
+    radius = float(settings["spare_radius"])
+    spares = {"groups": [], "kinds": {}, "used": {}, "unused": set()}
+    expected = set()
+    for group, (column, row, x, y) in enumerate(spare_points(settings["spare_grid"], core, keep_outs)):
+        prefix = f"spare_{group:02d}"
+        ties = set()
+        for index in range(len(tie_flavours)):
+            net = f"{prefix}_tielo_{index}_net"
+            if (f"{prefix}_tielo_{index}", "L") in nets.get(net, []):
+                ties.add(net)
+        missing = []
+        for kind, index, master in members:
+            name = f"{prefix}_{kind}_{index}"
+            expected.add(name)
+            part = components.get(name)
+            if part is None:
+                missing.append(name)
+                continue
+            spares["kinds"][kind] = spares["kinds"].get(kind, 0) + 1
+            if part["master"] != master:
+                faults.append(f"{name} is {part['master']}, not {master}")
+            if part["place"] is None or part["master"] not in cells:
+                faults.append(f"{name} is not placed or its cell {part['master']} is unknown")
+                continue
+            box = box_of(part, cells, dbu)
+            distance = math.hypot((box[0] + box[2]) / 2 - x, (box[1] + box[3]) / 2 - y) / dbu
+            if distance > radius:
+                faults.append(f"{name} is {distance:.2f} um from its grid point, more than {radius:g} um")
+            if any(overlaps(box, keep_out) for keep_out in keep_outs):
+                faults.append(f"{name} stands in a macro halo or a pin channel")
+            pins = cells[part["master"]]["pins"]
+            off = [pin for pin, direction in pins.items() if direction == "INPUT" and net_of.get((name, pin)) not in ties]
+            if off:
+                spares["used"][name] = off
+                continue
+            spares["unused"].add(name)
+            for pin, direction in pins.items():
+                net = net_of.get((name, pin))
+                if kind != "tielo" and direction == "OUTPUT" and net and len(nets[net]) > 1:
+                    faults.append(f"unused spare {name} drives {net}")
+        if len(missing) == len(members):
+            faults.append(f"group {prefix} is missing at column {column} row {row} ({x / dbu:.2f}, {y / dbu:.2f})")
+            continue
+        faults.extend(f"{name} is missing" for name in missing)
+        spares["groups"].append((prefix, x, y))
+    extra = sorted(name for name in components if name.startswith("spare_") and name not in expected)
+    faults.extend(f"{name} is not a spare of the settings" for name in extra)
+    return spares
+
+
 def layer_index(name):
     return int(name.lstrip("M"))
 
@@ -186,12 +323,13 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed layout")
     parser.add_argument("--floorplan-def", required=True, help="layout after the scan swap, before any repair")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares-used", required=True, help="spares that an ECO used, each with what used it")
     args = parser.parse_args()
 
     faults = []
     settings = read_settings(args.settings)
     lefs = os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
-    sizes = read_lef_sizes(lefs)
+    cells = read_lef_cells(lefs)
 
     # UTILIZATION
     floorplan = read_def(args.floorplan_def)
@@ -200,7 +338,7 @@ def main():
     x0, y0, x1, y1 = floorplan["die"]
     core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin) / dbu / dbu
     tap = settings["tap_cell"]
-    used = sum(sizes[part["master"]] for part in floorplan["components"].values() if part["master"] != tap)
+    used = sum(math.prod(cells[part["master"]]["size"]) for part in floorplan["components"].values() if part["master"] != tap)
     target = float(settings["core_utilization"])
     utilization = used / core_area
     print(f"utilization {utilization:.3f} of a {core_area:.0f} um2 core (target {target:.2f})")
@@ -217,6 +355,7 @@ def main():
     core_x0 = die[0] + margin
     core_x1 = die[2] - margin
     core_y0 = die[1] + margin
+    core_y1 = die[3] - margin
     centre = (die[0] + die[2]) / 2
 
     # MACROS
@@ -283,7 +422,8 @@ def main():
     # SCAN
     plain = [name for name, part in layout["components"].items() if re.match(r"DFF[HL]QN", part["master"])]
     scan = [name for name, part in layout["components"].items() if part["master"].startswith("SDF")]
-    print(f"scan flops {len(scan)}, plain flops {len(plain)}")
+    spare_flops = [name for name in scan if name.startswith("spare_")]
+    print(f"scan flops {len(scan)}, of them {len(spare_flops)} spares, plain flops {len(plain)}")
     if plain or not scan:
         faults.append(f"{len(plain)} flops were not swapped for scan flops")
     chains = trace_chains(layout, int(settings["scan_chain_count"]))
@@ -305,9 +445,40 @@ def main():
     core = [len(chain["flops"]) for chain in chains[:-1]]
     if core and max(core) - min(core) > 2:
         faults.append(f"core chains are unbalanced: {min(core)} to {max(core)} flops")
-    unchained = sorted(set(scan) - chained)
+
+    # SPARES
+    core_box = (core_x0, core_y0, core_x1, core_y1)
+    spares = check_spares(layout, settings, read_spare_kinds(args.settings), cells, core_box, faults)
+    print(f"spare groups {len(spares['groups'])} on a {settings['spare_grid'].replace(' ', ' x ')} grid")
+    print("spares by kind: " + ", ".join(f"{kind} {count}" for kind, count in spares["kinds"].items()))
+    listed = read_used_spares(args.spares_used, faults)
+    print(f"used spares {len(spares['used'])}, listed {len(listed)}")
+    for name, pins in sorted(spares["used"].items()):
+        if name not in listed:
+            faults.append(f"{name} is used ({', '.join(pins)} off its tie nets) but not listed in {args.spares_used}")
+    for name in sorted(listed):
+        if name in spares["unused"]:
+            faults.append(f"{name} is listed in {args.spares_used} but still unused")
+        elif name not in spares["used"]:
+            faults.append(f"{name} is listed in {args.spares_used} but is no spare of the layout")
+    unused_flops = spares["unused"].intersection(spare_flops)
+    for name in sorted(unused_flops & chained):
+        faults.append(f"unused spare {name} is in a scan chain")
+    unchained = sorted(set(scan) - chained - unused_flops)
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+
+    # DISTANCE TO THE NEAREST GROUP
+    farthest = (0.0, None)
+    for name in scan:
+        part = layout["components"][name]
+        if name.startswith("spare_") or part["place"] is None:
+            continue
+        box = box_of(part, cells, dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(x - gx, y - gy) for _, gx, gy in spares["groups"]), default=math.inf)
+        farthest = max(farthest, (nearest / dbu, name))
+    print(f"farthest logic register from a group centre: {farthest[1]} at {farthest[0]:.2f} um")
 
     for fault in faults:
         print(f"FAIL {fault}")
