@@ -226,17 +226,23 @@ check-floorplan-demo: $(STAMP_DIR)/detail_place
 
 # SCAN SHIFT
 # Every chain shifts a random pattern from scan_in to scan_out in the final netlist. The demo
-# shifts the placed netlist, then cuts one link of chain 3 and must see the simulation fail.
+# shifts the placed netlist, then cuts one link of chain 3 and must see the simulation fail. It
+# also hands the check a chain listing that holds the unused spare flop spare_20_sdfh_0.
 SCAN_NETLIST ?= $(PNR_DIR)/final.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(PNR_DIR)/scan_chains.txt --libs $(TYPICAL_LIBS) \
-  --models $(MACRO_MODELS) --simulator "$(SIMULATE)"
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --libs $(TYPICAL_LIBS) --models $(MACRO_MODELS) --simulator "$(SIMULATE)"
 scan-shift: $(STAMP_DIR)/final
-	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(FLOW_DIR)/scan_shift > $(REPORT_DIR)/scan_shift.rpt; \
-	  status=$$?; tail -12 $(REPORT_DIR)/scan_shift.rpt; exit $$status
+	$(SCAN_SHIFT) --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --work $(FLOW_DIR)/scan_shift > $(REPORT_DIR)/scan_shift.rpt; \
+	  status=$$?; tail -13 $(REPORT_DIR)/scan_shift.rpt; exit $$status
 
 scan-shift-demo: $(STAMP_DIR)/detail_place
-	$(SCAN_SHIFT) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_placed
-	! $(SCAN_SHIFT) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_demo --break-chain 3
+	$(SCAN_SHIFT) --chains $(SCAN_CHAINS) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_placed
+	! $(SCAN_SHIFT) --chains $(SCAN_CHAINS) --netlist $(PNR_DIR)/detail_place.v --work $(FLOW_DIR)/scan_shift_demo --break-chain 3
+	awk '{print} /^chain 3 / {print "  spare_20_sdfh_0"}' $(SCAN_CHAINS) > $(PNR_DIR)/spare_in_chain.txt
+	if $(SCAN_SHIFT) --chains $(PNR_DIR)/spare_in_chain.txt --netlist $(PNR_DIR)/detail_place.v \
+	  --work $(FLOW_DIR)/scan_shift_spare > $(LOG_DIR)/scan_shift_spare.log; then \
+	  echo "scan shift passed a chain with an unused spare flop"; exit 1; fi
+	grep '^FAIL unused spare flop spare_20_sdfh_0 is in a scan chain' $(LOG_DIR)/scan_shift_spare.log
 
 # SIGN-OFF SCRIPTS
 LOOP_REPORT = $(RUN_STAGE) scripts/loop_report.tcl

@@ -147,8 +147,31 @@ def read_chains(path):
         for line in handle:
             words = line.split()
             if words and words[0] == "chain":
-                chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3])})
+                chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3]), "flops": []})
+            elif words and chains:
+                chains[-1]["flops"].append(words[0].replace("\\", ""))
     return chains
+
+
+# SPARE FLOPS
+# Spares are found by name. A spare flop whose inputs are all on its own group's tie nets is
+# unused, and no chain may hold it.
+
+
+def spare_flops(netlist, libs):
+    with open(netlist) as handle:
+        text = handle.read()
+    flops = {}
+    for master, name, pins in re.findall(r"^\s*(SDF\w+)\s+(spare_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        flops[name] = (master, {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)})
+    cells = liberty_cells(libs, {master for master, _ in flops.values()})
+    unused = set()
+    for name, (master, connections) in flops.items():
+        group = re.match(r"spare_(\d+)_", name).group(1)
+        inputs = [pin for pin, info in cells[master]["pins"].items() if info["direction"] == "input"]
+        if all(re.fullmatch(rf"spare_{group}_tielo_\d+_net", connections.get(pin, "")) for pin in inputs):
+            unused.add(name)
+    return set(flops), unused
 
 
 # TESTBENCH
@@ -252,6 +275,16 @@ def main():
     write_cell_models(netlist, args.libs, args.models, models)
 
     chains = read_chains(args.chains)
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    spares, unused = spare_flops(netlist, args.libs)
+    print(f"chained flops {len(chained)}, spare flops apart {len(spares)} ({len(unused)} unused)")
+    in_chains = sorted(unused & chained)
+    for flop in in_chains:
+        print(f"FAIL unused spare flop {flop} is in a scan chain")
+    if in_chains:
+        print("scan shift FAILED")
+        return 1
+
     bench = os.path.join(args.work, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
         handle.write(testbench(ports, chains, args.seed, args.margin) + "\n")
