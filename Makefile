@@ -249,7 +249,7 @@ LOOP_REPORT = $(RUN_STAGE) scripts/loop_report.tcl
 loop-report: $(STAMP_DIR)/final
 	status=0; for corner in slow fast; do \
 	  LOOP_CORNER=$$corner $(LOOP_REPORT) > $(LOG_DIR)/loop_report_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(corner|paths checked|worst|data pins|exceptions|NOT|NEGATIVE|EXCEPTION|Error|loop report)' $(LOG_DIR)/loop_report_$$corner.log | head -20; \
+	  grep -E '^(corner|spare|paths checked|worst|data pins|exceptions|NOT|NEGATIVE|EXCEPTION|Error|loop report)' $(LOG_DIR)/loop_report_$$corner.log | head -20; \
 	done; exit $$status
 
 # The report must reject constraints that put one entry of the register file under a two-cycle

@@ -70,6 +70,35 @@ if {$corner eq "fast"} {
   with_output_to_variable port_paths { report_checks -from [all_inputs] -path_delay min -group_path_count 3 -format full_clock_expanded }
 }
 
+# CLOCKED REGISTERS
+# Every logic register must be reached by a clock, so that the tree's figures below cover it.
+# Spare flops have their clock pins tied, so they are found by name and counted apart.
+set clocked {}
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock $clock] { dict set clocked [get_full_name $register] 1 }
+}
+set logic_registers 0
+set spare_registers 0
+set spares_clocked 0
+set unclocked {}
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  if {[string match spare_* $name]} {
+    incr spare_registers
+    if {[dict exists $clocked $name]} { incr spares_clocked }
+  } else {
+    incr logic_registers
+    if {![dict exists $clocked $name]} { lappend unclocked $name }
+  }
+}
+puts $report [format "%-28s %10d" "logic registers" $logic_registers]
+puts $report [format "%-28s %10d" "logic registers unclocked" [llength $unclocked]]
+puts $report [format "%-28s %10d  (%d clocked)" "spare registers, apart" $spare_registers $spares_clocked]
+if {[llength $unclocked]} {
+  puts $report "  [join [lrange $unclocked 0 9] { }]"
+  incr faults
+}
+
 # CLOCK INSERTION AND SKEW
 # Latency runs from the clock port to the clock pins of flops and macros on the rising edge.
 # The derates are taken off, so that the spread is that of the tree and not of the margins.

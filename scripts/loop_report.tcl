@@ -27,6 +27,10 @@ set clock_pins [get_pins -of_objects $registers -filter "lib_pin_name == CLK"]
 puts $report "constraints: $loop_constraints"
 puts $report "corner: $corner, $check"
 puts $report "registers in u_corr: [llength $registers]"
+# Spare flops are found by name and counted apart. Their clocks are tied, so their pins stay
+# untimed until an ECO uses them.
+set spare_registers [get_cells spare_* -filter "is_sequential == true"]
+puts $report "spare registers, counted apart: [llength $spare_registers]"
 puts $report "clock period: $period ps"
 if {![llength $registers] || ![llength $data_pins]} { fail "no registers found in u_corr" }
 
@@ -72,6 +76,7 @@ puts $report "exceptions covering the loop: $covering"
 # hold, so a multicycle path or a bound shows.
 set expected_edge [expr {$check eq "setup" ? $period : 0.0}]
 set checked 0
+set spare_endpoints 0
 set worst ""
 set faults $covering
 foreach {direction pins} [list to $data_pins from $clock_pins] {
@@ -82,6 +87,7 @@ foreach {direction pins} [list to $data_pins from $clock_pins] {
     set slack [expr {[$end slack] * 1e12}]
     set edge [expr {[$end target_clk_time] * 1e12}]
     set pin [get_full_name [[$end vertex] pin]]
+    if {[string match spare_* $pin]} { incr spare_endpoints }
     if {[$end is_path_delay] || [$end is_unconstrained]} {
       puts $report "NOT SINGLE CYCLE $pin"
       incr faults
@@ -97,11 +103,19 @@ foreach {direction pins} [list to $data_pins from $clock_pins] {
   }
 }
 if {$worst eq ""} { fail "no timed path through u_corr" }
-set timed [find_timing_paths -to $data_pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-set unreached [expr {[llength $data_pins] - [llength $timed]}]
+# A pin can end paths from more than one clock, so timed pins are counted by name.
+set timed {}
+foreach path [find_timing_paths -to $data_pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set timed [get_full_name [[$path vertex] pin]] 1
+}
+set unreached 0
+foreach pin $data_pins {
+  if {![dict exists $timed [get_full_name $pin]]} { incr unreached }
+}
 puts $report "data pins of the loop without a timed $check path: $unreached"
 if {$unreached > 0} { incr faults }
 puts $report "paths checked: $checked"
+puts $report "paths checked that end at spare cells: $spare_endpoints"
 puts $report [format "worst %s slack through u_corr: %.2f ps" $check $worst]
 puts $report ""
 close $report
