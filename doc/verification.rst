@@ -321,9 +321,33 @@ Each of the project's own checks was seen to fail once on a bad input:
    * - floorplan and chains
      - ``s_axis_tvalid`` moved to the west edge of a copy of the DEF
      - fails; repeated in CI as ``check-floorplan-demo``
+   * - floorplan and chains, spare groups
+     - a copy of the placed DEF without the cells and tie nets of group
+       ``spare_20``
+     - ``group spare_20 is missing at column 8 row 2`` and no other fault;
+       repeated in CI as ``check-floorplan-demo``
+   * - floorplan and chains, used spares
+     - input ``A`` of ``spare_20_nand2_0`` taken off its tie net in a copy of
+       the placed DEF
+     - the spare is reported as used but not listed, and no other fault;
+       repeated in CI as ``check-floorplan-demo``
+   * - floorplan and chains, other spare rules
+     - copies of the placed DEF with one spare of another size, one spare
+       more than the settings give, one moved 10 um from its grid point,
+       one moved into the halo of ``u_ref.u_mem``, one with its output on a
+       tie net, and one spare flop stitched into chain 3; lists of used
+       spares that name an unused spare, a name that is no spare, and a
+       spare without a note
+     - each fails with its own fault; the stitched flop fails as a used
+       spare that is not listed and as a chain with an unclocked flop
    * - scan shift
      - chain 3 cut in a copy of the netlist
      - 32 mismatches; repeated in CI as ``scan-shift-demo``
+   * - scan shift, spare flops
+     - a copy of the chain listing with the unused ``spare_20_sdfh_0`` added
+       to chain 3
+     - fails on that spare before the simulation; repeated in CI as
+       ``scan-shift-demo``
    * - loop report
      - a copy of the functional constraints with a two-cycle multicycle
        path onto entry 5 of ``u_corr``, and a second copy with a hold false
@@ -340,6 +364,19 @@ Each of the project's own checks was seen to fail once on a bad input:
    * - threshold share
      - the routed DEF against a 5% limit
      - SLVT 5.2% is over 5%, exit 1
+   * - threshold share, spare cells
+     - every spare cell of a copy of the routed DEF made SLVT
+     - each spare flop on SLVT is listed, exit 1; the spares are counted
+       apart (1,242 SLVT) from the logic cells
+   * - layout report, clocked registers
+     - a copy of the functional constraints that disables the root buffer of
+       ``cfg_clk``
+     - 75 logic registers unclocked, and no latency found for ``cfg_clk``,
+       exit 1
+   * - loop report, untimed data pins
+     - a copy of the functional constraints that disables the cell driving
+       the ``D`` input of ``u_corr.g_entry[5].g_row.row_i[0]``
+     - 32 data pins of the loop without a timed setup path, exit 1
    * - layout report, clock tree
      - a skew figure that mixed early and late derates (run 006)
      - failed at 121 ps, then rewritten to report the tree's own spread
