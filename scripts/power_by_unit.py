@@ -43,9 +43,14 @@ def is_clock_cell(name):
     return name.startswith(("clkbuf_", "clkload"))
 
 
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 # Registers and clock gates carry their unit's name after synthesis, and other cells don't. Each
 # other cell takes the unit that most of its loads belong to, working back from the registers,
-# so that a unit's figure includes the logic and repair buffers in front of its registers.
+# so that a unit's figure includes the logic and repair buffers in front of its registers. Spare
+# cells are a unit of their own by name, used or not, and give no votes.
 def assign_units(instances):
     loads = collections.defaultdict(list)
     for name, (cell, pins) in instances.items():
@@ -55,7 +60,9 @@ def assign_units(instances):
 
     units = {}
     for name, (cell, pins) in instances.items():
-        if is_named(cell):
+        if is_spare(name):
+            units[name] = "spare cells"
+        elif is_named(cell):
             units[name] = unit_of_name(name)
         elif is_clock_cell(name):
             units[name] = "clock tree"
@@ -76,7 +83,7 @@ def assign_units(instances):
                 continue
             for load in loads.get(net, []):
                 unit = resolve(load)
-                if unit is not None and unit != "clock tree":
+                if unit is not None and unit not in ("clock tree", "spare cells"):
                     votes[unit] += 1
         visiting.discard(name)
         units[name] = votes.most_common(1)[0][0] if votes else TOP
@@ -92,6 +99,7 @@ def power_by_unit(netlist, report):
     units = assign_units(instances)
     totals = collections.Counter()
     macros = collections.Counter()
+    spares = collections.Counter()
     counted = 0.0
     with open(report) as file:
         for row in csv.DictReader(file, delimiter="\t"):
@@ -108,7 +116,11 @@ def power_by_unit(netlist, report):
                     sys.exit(f"error: {name} has power but is not in the netlist")
                 continue
             totals[units[name]] += watts * 1e3
-    return totals, macros, counted
+            if units[name] == "spare cells":
+                spares["cells"] += 1
+                spares["total_uw"] += watts * 1e6
+                spares["leakage_uw"] += float(row["leakage_w"]) * 1e6
+    return totals, macros, counted, spares
 
 
 def main():
@@ -121,7 +133,7 @@ def main():
     for name, netlist, report in args.run:
         columns.append((name, *power_by_unit(netlist, report)))
 
-    rows = [(unit, [column[1][unit] for column in columns]) for unit in UNITS + [TOP, "clock tree"]]
+    rows = [(unit, [column[1][unit] for column in columns]) for unit in UNITS + [TOP, "spare cells", "clock tree"]]
     rows.append(("standard cells, rows above", [sum(column[1].values()) for column in columns]))
     for kind in ("accumulation banks", "reference store", "register file"):
         rows.append((f"{kind}, timing views", [column[2][kind] for column in columns]))
@@ -140,6 +152,11 @@ def main():
         print("  ".join([label.ljust(widths[0])] + [f"{value:.2f}".rjust(width)
                                                      for value, width in zip(values, widths[1:])]))
     print(rule)
+    # The spares draw microwatts, which the table rounds away.
+    for column in columns:
+        spares = column[4]
+        print(f"Run {column[0]}: {spares['cells']} spare cells, {spares['total_uw']:.3f} uW, "
+              f"of it {spares['leakage_uw']:.3f} uW leakage")
 
 
 if __name__ == "__main__":
