@@ -33,6 +33,13 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# SPARE FLOPS
+# The tree builder stops on a marked flop, so spare flops are marked only now that the tree
+# is built. Repair would otherwise resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_sdfh_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # MACRO CLOCK GATES BACK ON THE TREE
 # A gate and a buffer after it are placed beside the leaf buffer nearest to the macro pin. The
 # gate is slower than a buffer, so it is fed macro_gate_levels above that leaf's input net. The
