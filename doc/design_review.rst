@@ -7,7 +7,8 @@ with the fix that went into the specification and the test or run that
 covers it. A second set of cases (R2) came from a later reading of the plan,
 and a third (R3) from a review of release 1.1's clock gating. The E cases
 come from the review of release 1.2's plan, the pilot check as an ECO, and
-the R4 cases from building it.
+the R4 cases from building it. The S cases come from the review of release
+1.3's plan, a new base layout with spare cells.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -242,3 +243,68 @@ Bench runs are named by their ``+test`` value.
      - None in the design. The integration notes give both releases' chain
        lengths and say that 1.1's patterns do not fit.
      - integration notes, section Scan
+   * - S-1
+     - CI takes the flow to its placed database and runs the floorplan and
+       equivalence checks there. With the spare stage after that database
+       the extended floorplan check finds no group and fails on every
+       landing. With it before, about 90 spare flops with tied clocks meet
+       the flow's rule against unclocked and unconstrained pins.
+     - high
+     - The spare stage follows global placement and comes before scan
+       stitching and detailed placement, so the placed database and the
+       stitched netlist that the equivalence check reads hold the spares.
+       The flow's rule, scan stitching, the scan shift check and the
+       equivalence log count spare flops apart by name.
+     - ``make ci`` (floorplan check and equivalence on the spares); the
+       stage reports, 92 spare flop clock pins counted apart; run 023
+   * - S-2
+     - 1% of the cells over 40 groups is about 15 cells a group. With
+       two-input kinds alone, release 1.2's AND4, AND3, NOR3 and AO331
+       become 3, 2, 3 and 4 cells, 27 in all, so one 4-bit compare draws on
+       four groups up to 30 um apart, and AND4 and AO331 gain logic levels
+       on a path with +27.6 ps of slack. RVT alone leaves no fast cell.
+     - high
+     - A group is derived from release 1.2's change: 24 cells of 13 kinds
+       with three-input kinds and three tie cells, nine of them LVT. AND4
+       and AO331 map onto NAND2, NOR2, NAND3 and INV at the same number of
+       stages, and the change fits one group and three cells of its
+       neighbour. 46 groups hold 2.1% of the cells.
+     - specification, section Spare cells; the floorplan check holds every
+       group to its kinds and counts; run 023
+   * - S-3
+     - A metal-only ECO hangs a spare flop's clock on a leaf and its scan
+       pins in a core chain, to keep full scan and the balance. The
+       floorplan check then finds a spare that is untied and in a chain
+       and fails. Renaming the flop takes it out of the spare query and
+       reads as a cell removed and another added.
+     - medium
+     - A used spare is one with any input off its group's tie net. It keeps
+       its name, and the ECO lists it with the change in
+       ``flow/spares_used.txt``. The floorplan check holds only unused
+       spares to the tie and chain rules, and fails on a used spare that is
+       not listed.
+     - specification, section Spare cells; the floorplan check's
+       demonstration with a spare input taken off its tie
+   * - S-4
+     - The plan said that only the timing models change and that the LEF
+       does not, before any comparison. The block is synthesized and placed
+       again, so the GDS, netlists, SPEF and power map all change, and the
+       top must repeat its DRC, LVS and drop for all four instances.
+     - medium
+     - The integration notes list every changed view and give the LEF result
+       only after release 1.2 was built from its commit, its LEF matched
+       its manifest's digest and was compared with release 1.3's. Release
+       1.3 serves the next full-mask tape-out.
+     - run 023 record; integration notes, section Views
+   * - S-5
+     - Routed databases and GDS are not committed, so a later ECO's
+       ``[frozen]`` base-layer item compares with release 1.3 as ``make``
+       rebuilds it. A tool version or thread count that moves a cell makes
+       the item pass against the rebuild while the delivered masks differ.
+     - medium
+     - The release note records the SHA-256 digests of the delivered final
+       DEF, netlist and GDS, and a later ECO starts only when its rebuild
+       matches them. The GDS is now written without time stamps, since
+       release 1.2's rebuild gave its DEF and LEF byte for byte but a GDS
+       that differed in its dates alone.
+     - Tabora-RCB 1.3 release note; run 023 record

@@ -670,6 +670,134 @@ M9      1.6 um     10.8 um    straps and the block's supply pins
 Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9
 0.114 um, to keep the kit's via spacing.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers carry spare cells, so that a later fix can
+be made in the metal and via layers alone. The spare stage adds them after
+global placement, ahead of scan stitching, and detailed placement legalizes
+them with the rest. Every database from the placed one on, and so CI's
+floorplan and equivalence checks, holds them.
+
+A group is sized so that a change of release 1.2's size fits in one group
+and its neighbour with no extra logic level (section Release 1.2: pilot
+check). ASAP7's AND and AO cells are two inverting stages, a NAND or AOI and
+an inverter, so an AND4 built as two NAND2 into a NOR2, or an AO331 as three
+NAND3 with an inverter on its single input, keeps the number of stages.
+
+==========================  ===============================  ========
+Release 1.2 cells           Spare cells                      Stages
+==========================  ===============================  ========
+4 XNOR2                     4 XNOR2                          1
+AND4                        2 NAND2, NOR2                    2
+NOR3, 3 INV                 NOR3, 3 INV                      1
+AND3, 3 AND2, AO21          AND3, 3 AND2, AO21               2
+AO331                       3 NAND3, INV                     2
+2 SDFHx1                    2 SDFHx1                         n/a
+2 BUFx2 (hold repair)       2 BUFx2                          n/a
+==========================  ===============================  ========
+
+The 19 cells of release 1.2 become 24 spare cells. A group holds 24 cells of
+13 kinds and three tie cells, which covers that change but for one AND2, one
+INV and one NAND3 taken from the neighbour. One cell of each kind with two
+or more cells, and two of the four XNOR2, are LVT, so that a fix on a path
+with little slack can use a fast cell. The rest are RVT. Spares stay out of
+the SLVT share, which is judged on all cells as before.
+
+=====  ==========  =====  =====
+Kind   Cell        LVT    RVT
+=====  ==========  =====  =====
+sdfh   SDFHx1      1      1
+inv    INVx1       1      2
+buf    BUFx2       1      1
+and2   AND2x2      1      1
+and3   AND3x1             1
+nand2  NAND2x1     1      1
+nand3  NAND3x1     1      1
+nor2   NOR2x1      1      1
+nor3   NOR3x1             1
+ao21   AO21x1             1
+oai21  OAI21x1            1
+ao22   AO22x1             1
+xnor2  XNOR2x1     2      2
+tielo  TIELOx1            3
+=====  ==========  =====  =====
+
+The groups stand on a grid of 17 columns and 4 rows over the core, at a pitch
+of 20.078 x 21.330 um. A point that falls on a macro, its halo or a bank's
+pin channel gets no group, so the wings hold groups only in their bands
+above the banks. That leaves 46 groups: ten in each wing and 26 in the
+centre. Each cell goes on the free sites nearest its group's point, within
+6 um of it, the widest cells first. A group then spans about 3 um.
+
+The registers that stand farthest from a group are the bank-side read data
+registers, which sit in the pin channels next to the bank pins at the foot
+of the block, where no group may stand. A fix there takes spares from the
+band above the banks, about 50 um away. Neither the loop nor the product
+paths lost slack to the groups in the centre (run 023), so no group was moved
+or left out there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - groups
+     - 46, named ``spare_00`` to ``spare_45`` row by row from the south-west
+   * - cells
+     - 1,242 (1,104 gates and flops, 138 tie cells), 2.0% of the 61,239
+       cells of the routed layout
+   * - area
+     - 150.2 um2, 0.52 points of the core's utilization
+   * - leakage
+     - 0.63 uW at the typical corner, all of it leakage, since no spare
+       toggles
+   * - farthest logic register
+     - 52.0 um from the nearest group's point
+       (``u_acc1.g_bank[3].read_data_q[0]``)
+
+A cell is named ``spare_<group>_<kind>_<index>``, for example
+``spare_07_nand3_1``, so that a query by name finds every group and kind.
+Every input is tied low to one of its group's three tie cells, in turn by
+cell, and every output is left open. Gates, tie cells and tie nets are
+``dont_touch``, so that no repair step resizes, buffers or removes them.
+Spare flops are left free, because the tree builder stops on a marked flop.
+Their clock pins are tied, so they are no sinks of the tree and never
+toggle, and they are in no scan chain, so the chains and their balance are
+those of the logic.
+
+A spare is used when any of its inputs is off its group's tie net. It keeps
+its name, because a renamed cell reads as one removed and another added in a
+comparison of base layers, and the sign-off's equivalence check pairs
+registers by name. An ECO that uses spares lists each in
+``flow/spares_used.txt`` with the change that used it. A used spare flop is
+clocked from a leaf and stitched into a core chain, as release 1.2's flops
+were, and the chain check then counts it with the logic.
+
+The project's checks find spares by name and count them apart:
+
+======================  ================================================
+Check                   Spares
+======================  ================================================
+floorplan and chains    every group and kind present, on the grid and
+                        within 6 um of its point, none in a halo or pin
+                        channel; unused spares tied, driving nothing and
+                        in no chain; used spares listed
+flow's clock rule       the spare flops' tied clock pins are counted apart
+                        from unclocked and unconstrained pins
+scan stitching          spare flops are left out of the chains
+scan shift              spare flops are counted apart and must not be in
+                        a chain
+loop and layout report  spare registers are counted apart from the logic
+                        registers, which must all be clocked, and the
+                        clocked spare flops and the loop's paths that end
+                        at spares are reported
+threshold share         spares are counted apart from the logic
+power by unit           spares are a unit of their own
+equivalence             spares stay in the compared netlist, as logic that
+                        reaches no output, and are counted in its log
+======================  ================================================
+
 Clock tree
 ~~~~~~~~~~
 
@@ -767,14 +895,15 @@ top balances to (run 015).
 Release 1.2: pilot check
 ------------------------
 
-Release 1.2 adds the pilot check (section Traffic) to release 1.1 as a
-functional ECO on 1.1's routed database. Release 1.1's RTL and flow scripts
-are unchanged and still rebuild its database exactly. The change is a set of
-patches in ``eco/`` (RTL, model, bench and cases), which ``make ECO=pilot``
-applies to a copy of the sources in ``build/pilot/src``. Synthesis of that
-copy gives the netlist that the ECO's equivalence check compares with, and
-the layout work is one scripted stage, ``flow/pilot_eco.tcl``, in a build
-folder of its own.
+Release 1.2 added the pilot check (section Traffic) to release 1.1 as a
+functional ECO on 1.1's routed database. The change was a set of patches on
+the sources, and the layout work one scripted stage that placed the new
+cells on sites freed by taking out the fill, with every release 1.1 cell
+locked, and routed again only the nets that gained or lost a pin. Release
+1.2's commit holds the patches, the ECO stage and its sign-off
+configuration, and ``make signoff`` there builds release 1.1 and the ECO
+(README, section Releases). From release 1.3 the check is part of the
+sources (section Release 1.3: new base layout).
 
 Logic
 ~~~~~
@@ -818,57 +947,33 @@ The two flops are scan flops (``SDFHx1``) named as synthesis of the patched
 RTL names them (``u_in.drop_pilot`` and ``u_table.status[3]``), so that the
 equivalence check pairs them with the RTL.
 
-ECO stage
-~~~~~~~~~
-
-The stage reads release 1.1's final database from the frozen flow's folder
-and never writes it back, so that database stays the start against which
-the ECO is judged. It then:
-
-- finds every net that it joins from the registers that synthesis named, and
-  checks the logic on it first (for example, the skid entries' ``good`` bit is
-  one net that feeds the four entries and nothing else). It stops if any net
-  differs;
-- hangs ``drop_pilot`` on the clock leaf of ``drop_range`` and ``status[3]``
-  on that of ``status[0]``, after checking that ``clk`` reaches each leaf
-  through buffers alone. Most leaves near them sit behind the lookup, skid
-  and table-row gates, where the flops would load only with those gates'
-  enables;
-- takes out the fill, places each new flop on the site of the register that
-  shares its leaf and each gate at the centre of the cells it connects, and
-  legalizes with every release 1.1 cell locked. It stops if any 1.1 cell
-  moved;
-- stitches each new flop into the core chain that passes nearest it among
-  those that keep the core chains within two flops of each other (release
-  1.1 has 2,181 to 2,183), after that chain's nearest inner flop, and writes
-  the new chain listing;
-- destroys the wires of every net that gained or lost a pin and routes them
-  again incrementally, globally and in detail, while every other net keeps
-  its wires;
-- extracts the layout, holds every release 1.1 cell and every other net,
-  and repairs setup and hold (12 ps, as the routed repair of release 1.1) on
-  the new nets alone. Repair buffers are legalized with everything else
-  locked, and their nets are routed the same way;
-- reports every input of the change and every pin that it drives, and stops
-  if one misses setup or keeps less than 10 ps of hold.
-
-The final stage, the views and the sign-off then run on the ECO's database
-as they do on release 1.1's.
-
 Limits of the ECO
 ~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off configuration includes the same locked limits and the
-power goal of 80 mW, and compares the layout with release 1.1's: ports,
-pins, pin order, outline and placement unchanged, and the clock tree
-unchanged but for the two flops added to its leaves. Its own bars follow
-from the size of the change:
+The ECO's sign-off compared its layout with release 1.1's: ports, pins, pin
+order, outline and placement unchanged, and the clock tree unchanged but for
+the two flops added to its leaves. It added 19 cells (the 17 above and two
+hold buffers), removed, resized and moved none, and routed 46 nets again
+(run 021). Its bars were at most 30 cells added and 60 nets routed again.
 
-- at most 30 cells added: the 17 cells above and up to 13 repair buffers;
-- no cell removed, resized or moved;
-- at most 60 nets routed again: the 17 cells join 42 nets (run 021), each
-  repair buffer adds one or two, and 60 leaves room for about nine.
+Release 1.3: new base layout
+----------------------------
 
-The layout has no spare cells, so a metal-only ECO is not possible on it. This
-ECO places new cells on sites freed by taking out the fill, which changes
-the base layers.
+Release 1.3 lays out release 1.2's function again, with spare cells in its
+base layers (section Spare cells), for the next full-mask tape-out. The
+function, ports, register map, outline, pins and pin order are those of
+release 1.2. Every layout view changes, because the block is synthesized,
+placed and routed again, so silicon built from release 1.2 gains nothing from
+the spares.
+
+Sources
+~~~~~~~
+
+The RTL, the model, the bench and its cases are now what release 1.2's
+patches gave in the ECO build's copy. This is the one change to the sources
+after the RTL freeze in release 1.3, and its reason is the new base layout.
+The two trees were compared file by file once, 50 files with equal SHA-256
+digests (run 023). The patches, the ECO build, its stage and its sign-off
+configuration are no longer in the tree. The pilot run is the twelfth run of
+the bench, and the main sign-off configuration judges all twelve, with
+coverage and mutants, on the new sources.
