@@ -6,17 +6,17 @@ baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
 Tabora-RCB interface description. Figures are from the release run of
-release 1.2 (run 021) unless a row says otherwise. Release 1.2 is an ECO on
-release 1.1's routed database, so a top built for 1.1 takes 1.2's views
-with the changes that this note marks.
+release 1.3 (run 023) unless a row says otherwise. Release 1.3 is a new base
+layout of release 1.2's function, for the next full-mask tape-out: the block
+was synthesized, placed and routed again with spare cells, so the top must
+take every view again and repeat its DRC, LVS, drop and timing for all four
+instances, as for any new base.
 
 Views
 -----
 
 ``make views RUN=NNN`` builds the hand-off views from the routed database into
-``build/flow/views/``, and ``make views ECO=pilot RUN=NNN`` those of release
-1.2's ECO into ``build/pilot/flow/views/``. Release 1.2's views are the
-latter. Each timing model and each set of hand-off constraints
+``build/flow/views/``. Each timing model and each set of hand-off constraints
 is written in a session of its own with one corner loaded, so that the fast
 model carries the fast clock-to-output delays. The models are written from
 constraints without the port driving cells.
@@ -55,16 +55,38 @@ include the block's clock insertion at that corner, and the clocks must be
 propagated. Exceptions between the block's own registers are left out,
 because the models hold no such path.
 
+Against release 1.2 every view changed but the abstract. Release 1.2 was
+built once from its commit, and its LEF matched the digest in its views
+manifest (``6f7f98c2...``, which is also release 1.1's). Release 1.3's LEF has
+the same digest, byte for byte. The outline, pins, pin order, obstructions and
+supply pins are therefore unchanged.
+
+==========================  ==================================================
+View                        Release 1.3 against release 1.2
+==========================  ==================================================
+abstract                    unchanged, byte for byte
+GDS                         new base layers and wiring; now written without
+                            time stamps, so that a rebuild gives the same
+                            digest
+netlists                    new, with 1,242 spare cells (section Spare cells)
+timing models, constraints  new; port timing moved as in section Port timing
+parasitics                  new
+clock insertion table       new; ``clk`` later and ``cfg_clk`` earlier
+==========================  ==================================================
+
+The 1.3 release note gives the SHA-256 digests of the final DEF, netlist and
+GDS, and the views manifest those of every view.
+
 ``make views-check`` reads the block as the top will, from its LEF and each
 corner's model with that corner's hand-off constraints, and compares every
 port's setup and hold slack with the routed block's own. All 332 port
-checks agree within 1.3 ps at each corner once two effects are taken out,
+checks agree within 0.9 ps at each corner once two effects are taken out,
 which the top should know:
 
 - The block credits the clock path that an output register shares with the
   reference register. The model can't, so output slack read through the
-  model is up to 40 ps more pessimistic than the block's at the slow corner
-  (``scan_out``) and up to 12 ps at the others.
+  model is up to 31 ps more pessimistic than the block's at the slow corner
+  and up to 18 ps at the others.
 - A port's driver sees the extracted wire in the block and a lumped pin
   load in the model. Input hold read through the model is up to 3 ps
   optimistic. The block's hand-off margin below covers it.
@@ -79,7 +101,8 @@ pins west. MX swaps north and south, and MY moves the register port east.
 
 Signal pins, by edge, from the abstract of run 012 (``scripts/pin_map.py``
 prints this table from any LEF). Release 1.1 keeps every pin at the same
-layer and position, and release 1.2's abstract is byte for byte 1.1's. Its M7 pins on the south edge are 1 nm longer
+layer and position, and the abstracts of releases 1.2 and 1.3 are byte for
+byte 1.1's. Its M7 pins on the south edge are 1 nm longer
 (0.070 um), which the pin placer needs for the layer's least area. Positions run along the edge from the
 die's lower left corner. Buses interleave bit by bit on the north and south
 edges, so their ranges overlap.
@@ -138,27 +161,25 @@ ps. The spread of the port registers round the mean (port skew) is the
 sign-off's figure. The top balances its tree to the mean.
 
 =======  =======  =====  =====  =====  =========  ===========
-Clock    Corner   Early  Late   Mean   Port skew  Mean in 1.0
+Clock    Corner   Early  Late   Mean   Port skew  Mean in 1.2
 =======  =======  =====  =====  =====  =========  ===========
-clk      slow     271.2  321.5  292.5  8.7        291.0
-clk      typical  203.6  240.8  218.8  9.4        218.6
-clk      fast     166.1  190.3  176.9  10.6       177.0
-cfg_clk  slow     76.4   92.0   84.5   1.4        64.4
-cfg_clk  typical  56.1   67.0   62.0   1.6        46.9
-cfg_clk  fast     44.9   53.4   49.6   1.5        37.4
+clk      slow     280.0  326.2  298.8  14.2       292.5
+clk      typical  209.0  241.7  224.9  7.6        218.8
+clk      fast     167.6  194.3  182.5  7.8        176.9
+cfg_clk  slow     58.5   72.2   64.7   1.9        84.5
+cfg_clk  typical  42.8   52.2   47.1   1.6        62.0
+cfg_clk  fast     34.2   41.4   37.6   1.4        49.6
 =======  =======  =====  =====  =====  =========  ===========
 
-The table holds for releases 1.1 and 1.2 alike. The ECO moved ``clk``'s
-early and late insertion at the slow corner's reference register by
-0.04 ps (271.21 and 321.53 ps) and its mean by 0.01 ps, and nothing else.
-
-``clk``'s mean is within 1.5 ps of release 1.0's at every corner.
-``cfg_clk``'s is 12.2 to 20.1 ps later, because the tree builder gave the
-register port three levels of buffers in place of two (run 017). A top built
-for 1.0 must rebalance ``cfg_clk`` to the means above. Until it does, its
-register port inputs lose 12.2 ps of hold at the fast corner, from the
-24.8 ps that the block's worst register input keeps, and its register
-outputs up to 20.1 ps of their 2.5 ns for setup.
+``clk``'s mean is 5.7 to 6.4 ps later than in releases 1.1 and 1.2 and
+``cfg_clk``'s 12.0 to 19.8 ps earlier, back within 0.3 ps of release 1.0's
+(64.4, 46.9 and 37.4 ps), because the tree builder gave the register port
+two levels of buffers again. A top balanced for 1.2 must rebalance both
+clocks to the means above. Until it does, the block's inputs on ``clk`` lose
+up to 6.4 ps of hold and its outputs as much of setup, while its register
+port inputs lose up to 19.8 ps of their 2.5 ns for setup and its register
+outputs as much of hold at the top. Port skew on ``clk`` rose from 8.7 to 14.2 ps at the slow
+corner, within the sign-off's 40.7 ps.
 
 Port timing
 -----------
@@ -172,13 +193,41 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 Every path from an input port and to an output port keeps at least 8 ps of
 hold slack at the fast corner, so that the block's hold holds inside the
 top's flat timing, which can read 4 to 6 ps worse than the block alone. In
-run 019 the least was 23.6 ps (``scan_in[6]``) on the sign-off's
-extraction, and the block's own paths kept at least 10.7 ps. In run 021 the
-layout report read 24.8 ps on both layouts, and the sign-off 10.7 ps on
-the block's own paths. Release 1.2's timing models differ from 1.1's by at
-most 1.2 ps on any arc, and its ``rst_n`` bound is 0.64 ps tighter at the
-slow corner (234.13 ps), because the reset synchronizer shares its clock
-leaf with a new flop.
+run 023 the layout report read 17.2 ps at ``s_axis_tdata[35]``, and the
+sign-off kept 10.4 ps on the block's own paths.
+
+The table gives each port group's worst slack in release 1.3 against its
+budget, with the change from release 1.2 in brackets, at each corner, as the
+routed block times it on the flow's extraction in the views check
+(``scripts/compare_views.py`` on runs 021 and 023). The register port and
+scan groups are timed in ``func``. Most of the change comes from the new
+placement and clock tree. ``s_axis_tready``'s setup, now the tightest
+output, runs from the core reset synchronizer through a deeper reset
+buffer tree and two hold buffers that the port hold repair put ahead of the
+pin. It keeps 63.4 ps at the slow corner (94.3 ps on the sign-off's
+extraction).
+
+================  =====  ================  ================  ================
+Port group        Check  Slow, ps          Typical, ps       Fast, ps
+================  =====  ================  ================  ================
+stream inputs     setup  43.2 (-2.2)       168.8 (+0.6)      233.6 (-2.7)
+stream inputs     hold   61.9 (-18.7)      34.3 (-10.8)      17.2 (-9.4)
+s_axis_tready     setup  63.4 (-167.1)     199.0 (-97.2)     267.6 (-70.6)
+s_axis_tready     hold   173.0 (+56.1)     110.8 (+39.4)     74.3 (+20.1)
+stream outputs    setup  134.8 (-45.0)     244.2 (-20.0)     298.1 (-13.4)
+stream outputs    hold   114.7 (+15.7)     75.4 (+18.2)      51.2 (+9.6)
+m_axis_tready     setup  65.6 (+3.5)       167.9 (+6.6)      216.6 (+0.0)
+m_axis_tready     hold   63.3 (-2.0)       40.0 (-7.1)       25.4 (-8.9)
+register inputs   setup  2133.7 (+10.8)    2205.7 (+8.7)     2243.9 (+9.3)
+register inputs   hold   69.1 (+2.7)       40.5 (+2.7)       26.8 (+2.0)
+register outputs  setup  2141.7 (-3.8)     2212.1 (-1.6)     2251.3 (-0.6)
+register outputs  hold   121.5 (-4.5)      78.1 (-2.5)       53.2 (-0.4)
+resets            setup  377.3 (-12.1)     417.7 (-8.7)      439.4 (-6.6)
+scan inputs       setup  150.5 (-13.7)     244.5 (-3.2)      293.0 (-4.2)
+scan inputs       hold   72.3 (+1.5)       47.2 (+4.4)       25.1 (-0.1)
+scan outputs      setup  180.4 (-53.3)     283.8 (-18.7)     332.1 (-19.7)
+scan outputs      hold   89.0 (-4.5)       63.1 (+18.7)      40.0 (+9.0)
+================  =====  ================  ================  ================
 
 Scan
 ----
@@ -188,21 +237,21 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each flop passes its
 inverted output on, so a chain of odd length returns the pattern inverted.
 
 =====  =========  ===========  ===========
-Chain  Clock      Flops, 1.1   Flops, 1.2
+Chain  Clock      Flops, 1.2   Flops, 1.3
 =====  =========  ===========  ===========
-0      clk        2,181        2,181
+0      clk        2,181        2,182
 1      clk        2,182        2,182
 2      clk        2,182        2,182
 3      clk        2,182        2,182
-4      clk        2,182        2,183
+4      clk        2,183        2,182
 5      clk        2,183        2,183
-6      clk        2,182        2,183
+6      clk        2,183        2,183
 7      cfg_clk    73           73
 =====  =========  ===========  ===========
 
-Release 1.2 adds ``u_table.status[3]`` to chain 4 and ``u_in.drop_pilot`` to
-chain 6 (specification, Release 1.2), so a tester pattern for release 1.1
-does not fit release 1.2's chains 4 and 6.
+Release 1.3 stitches the same 15,349 flops again by location, so every
+chain's order differs from release 1.2's and no tester pattern of an earlier
+release fits. The 92 spare flops are in no chain.
 
 Chain 7 holds the register port's flops, so no chain mixes clocks and none
 ends on a synchronizer's first stage. The scan shift check shifts a pattern
@@ -218,18 +267,19 @@ x = 10.56 + 10.8k um (k = 0 to 30). The top's grid joins them with M9 straps
 of the same pitch and offsets running over the block, or with bumps on them.
 The block uses M8 and M9 for its own grid, so the top can't join it on M8.
 
-The block draws 66.3 mW on the bench's workload at the typical corner (run
-019, and 66.29 mW for release 1.2 in run 021), 265 mW for the four copies. 46 mW of it is the macros' counted power
-(5 mW for each 256x64 and 1 mW for the 32x46) and 6.4 mW their own timing
-views' power, both estimates. In release 1.0 the block drew 101.5 mW, and
-the specification's section Power gives both by unit.
+The block draws 66.5 mW on the bench's workload at the typical corner (run
+023), 266 mW for the four copies, against 66.3 mW in releases 1.1 and 1.2.
+46 mW of it is the macros' counted power (5 mW for each 256x64 and 1 mW for
+the 32x46) and 6.4 mW their own timing views' power, both estimates. The
+spare cells add 0.63 uW of leakage. In release 1.0 the block drew 101.5 mW,
+and the specification's section Power gives both by unit.
 
-The block's own static drop in runs 019 and 021 was 0.59% (``VDD``, at a clock
-buffer in the centre), fed over its M9 pin shapes as ideal supplies. Of the
-3% limit, 2.4% is left for the top's grid down to those pins. Release 1.0
-dropped 1.38% at the register file macro, whose clock power the macro clock
-gates took away. The figure rests on the macros' counted power and is an
-estimate.
+The block's own static drop in run 023 was 0.50% (``VDD``, at the east end's
+outer bank) and 0.48% (``VSS``), fed over its M9 pin shapes as ideal
+supplies, against 0.59% in release 1.2. Of the 3% limit, 2.5% is left for the
+top's grid down to those pins. The figure rests on the macros' counted power
+and is an estimate. The supply pins and grid are those of release 1.2, and
+the top must run its drop analysis again with 1.3's power map.
 
 Layout standing
 ---------------
@@ -238,7 +288,24 @@ The GDS merges the cells' layouts with the routed block. The sign-off DRC
 passed with no violation outside the rules that stock ASAP7 blocks break
 too, which it does not judge, and LVS was clean. The two memory macros are
 black boxes with no layout of their own in the GDS, taken as their LEF pins,
-so the top's DRC and LVS treat them the same way.
+so the top's DRC and LVS treat them the same way. The DRC reads a sample of
+63 of the die's 315 windows, and the whole die was not checked.
+
+Spare cells
+-----------
+
+The block holds 46 groups of spare cells in its base layers, so that a later
+fix can be made in the metal and via layers alone: 24 gates and flops of 13
+kinds and three tie cells a group, 1,242 cells in all, on a grid of 17 by 4
+points at about 20 x 21 um over the standard-cell area (ten groups in each
+wing's band above the banks and 26 in the centre). The specification's
+section Spare cells gives the contents and grid. Every spare input is tied
+low inside its group and every output is open, so the spares draw leakage
+alone and are no part of the function. The 92 spare flops have tied clock
+pins and are in no scan chain, so they are no sinks of the tree. The top
+sees them in the netlists as cells named ``spare_<group>_<kind>_<index>``,
+which its LVS and equivalence must take as unused logic. They need nothing
+from the top.
 
 The abstract obstructs every layer from M1 to M9 over the whole block, apart
 from the pins. The top must not route over the block on any layer: M1 to M7

@@ -25,7 +25,8 @@ corrupted its drift with no sign at the ports.
   DMRS beats in a symbol were all dropped gets no estimator update from that symbol.
 
 The RTL, the model, the bench and its cases change by the patches in ``eco/``, which
-``make ECO=pilot`` applies to a copy of the sources. Release 1.1's RTL and scripts are those of
+``make ECO=pilot`` applies to a copy of the sources. Both are in release 1.2's commit. From
+release 1.3 the sources hold the change and the patches are gone. Release 1.1's RTL and scripts are those of
 ``76cc326``. The ECO stage (specification, section Release 1.2) added 17 cells on free sites
 beside the logic they join, with every 1.1 cell locked, hung the two new flops on ungated
 ``clk`` leaves, stitched them into chains 4 and 6, and routed only the nets that gained or lost

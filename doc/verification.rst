@@ -362,8 +362,9 @@ Each of the project's own checks was seen to fail once on a bad input:
      - ports under the 8 ps margin listed (``cfg_addr[0]`` at -2.0 ps),
        exit 1; repeated by ``make layout-report-demo``
    * - threshold share
-     - the routed DEF against a 5% limit
-     - SLVT 5.2% is over 5%, exit 1
+     - the routed DEF against a 5% limit (release 1.0), and release 1.3's
+       routed DEF against a 3% limit
+     - SLVT 5.2% is over 5%, and 3.3% over 3%, exit 1 each
    * - threshold share, spare cells
      - every spare cell of a copy of the routed DEF made SLVT
      - each spare flop on SLVT is listed, exit 1; the spares are counted
@@ -438,3 +439,35 @@ Known limits
 - ``DROP_COUNT`` saturation is reached only in the extra traffic of the
   ``errors`` and ``pilot`` runs, not in a model case, so its expected values
   come from the register map rather than the model.
+
+Spare cells in release 1.3
+--------------------------
+
+The project's checks find the spare cells by name (specification, section
+Spare cells). On run 023's layout they counted 46 groups with every kind,
+1,242 spare cells, 92 spare flops in no chain and none used, and each new
+rule failed once on its bad input (section Own checks on bad inputs). In CI
+the equivalence check proved the stitched netlist, with every spare in it,
+equal to the RTL. The sign-off needed no entry for the spares, and its structure,
+LVS, equivalence and RTL checks passed with them.
+
+These weaknesses remain:
+
+- The floorplan check's rule that an unused spare is in no chain cannot fire
+  alone. A flop stitched into a chain has its scan input off its tie net, so
+  the check reads it as used and fails it as a used spare that is not
+  listed. The scan shift check holds unused spare flops out of the chains
+  directly.
+- The floorplan check leaves out grid points on a macro's halo box or a pin
+  channel, while the spare stage leaves out points where the rows are cut.
+  They agree on this floorplan (46 groups), but a point within one site of a
+  halo's edge could be read differently.
+- The scan shift check takes a spare flop as unused when its pins are on
+  tie nets by name. The floorplan check also checks that each tie net is
+  driven by its own group's tie cell.
+- The loop report counts loop paths that end at spare cells but has never
+  seen one, since no spare is used yet.
+- There is no design-wide rule for untimed data pins. Synthesis ties the
+  data input of a few logic registers to a constant, which no path reaches,
+  so the layout report checks instead that every logic register is
+  clocked.
