@@ -289,7 +289,8 @@ passed with no violation outside the rules that stock ASAP7 blocks break
 too, which it does not judge, and LVS was clean. The two memory macros are
 black boxes with no layout of their own in the GDS, taken as their LEF pins,
 so the top's DRC and LVS treat them the same way. The DRC reads a sample of
-63 of the die's 315 windows, and the whole die was not checked.
+63 of the die's 315 windows. Seven draws on release 1.3's layout were clean
+and read 186 windows between them, but the whole die was not checked.
 
 Spare cells
 -----------

@@ -724,24 +724,29 @@ tielo  TIELOx1            3
 =====  ==========  =====  =====
 
 The groups stand on a grid of 17 columns and 4 rows over the core, at a pitch
-of 20.078 x 21.330 um. A point that falls on a macro, its halo or a bank's
-pin channel gets no group, so the wings hold groups only in their bands
-above the banks. That leaves 46 groups: ten in each wing and 26 in the
+of 20.078 x 21.330 um (the core's width and height over the columns and
+rows). A point that falls on a macro, its halo or a bank's pin channel gets
+no group, so the wings hold groups only in their bands above the banks. That leaves 46 groups: ten in each wing and 26 in the
 centre. Each cell goes on the free sites nearest its group's point, within
 6 um of it, the widest cells first. A group then spans about 3 um.
 
 The registers that stand farthest from a group are the bank-side read data
 registers, which sit in the pin channels next to the bank pins at the foot
 of the block, where no group may stand. A fix there takes spares from the
-band above the banks, about 50 um away. Neither the loop nor the product
-paths lost slack to the groups in the centre (run 023), so no group was moved
-or left out there.
+band above the banks, about 50 um away.
+
+Groups in the centre stand among the loop and the products. On the flow's
+extraction at the slow corner the loop's worst path keeps +53.1 ps and the
+products' +38.9 ps (run 023), against +27.5 and +43.5 ps for the same
+sources laid out without spares and +40.6 and +43.4 ps in release 1.2. Both
+stay well above the block's worst path, and the changes are of the size
+that a new placement brings, so no group was moved or left out there.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - Value (run 023)
    * - groups
      - 46, named ``spare_00`` to ``spare_45`` row by row from the south-west
    * - cells
@@ -761,8 +766,8 @@ A cell is named ``spare_<group>_<kind>_<index>``, for example
 Every input is tied low to one of its group's three tie cells, in turn by
 cell, and every output is left open. Gates, tie cells and tie nets are
 ``dont_touch``, so that no repair step resizes, buffers or removes them.
-Spare flops are left free, because the tree builder stops on a marked flop.
-Their clock pins are tied, so they are no sinks of the tree and never
+Spare flops are marked only once the clock tree is built, because the tree
+builder stops on a marked flop. Their clock pins are tied, so they are no sinks of the tree and never
 toggle, and they are in no scan chain, so the chains and their balance are
 those of the logic.
 
@@ -786,8 +791,8 @@ floorplan and chains    every group and kind present, on the grid and
 flow's clock rule       the spare flops' tied clock pins are counted apart
                         from unclocked and unconstrained pins
 scan stitching          spare flops are left out of the chains
-scan shift              spare flops are counted apart and must not be in
-                        a chain
+scan shift              spare flops are counted apart, and an unused one
+                        must not be in a chain
 loop and layout report  spare registers are counted apart from the logic
                         registers, which must all be clocked, and the
                         clocked spare flops and the loop's paths that end

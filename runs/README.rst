@@ -7,7 +7,8 @@ stage reached unless the row says sign-off. ``signoff.csv`` holds the figures of
 run. Area is the cell and macro area in um2. DRC counts the router's violations, or the
 sign-off DRC markers where sign-off ran. Runs 013, 014, 015 and 017 ran only some of the
 sign-off checks, which their records name. From run 020 on, a row may be release 1.2's ECO,
-judged by its own configuration, and its record says which layout it is.
+judged by its own configuration, and its record says which layout it is. From run 022 on, the
+layout carries spare cells.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -33,6 +34,8 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 019  `Release 1.1`_                      sign-off      +27.6  0      +10.7  0         0    16750
 020  `Pilot check ECO`_                  sign-off      +27.6  0      +10.7  0         0    16753
 021  `Release 1.2`_                      sign-off      +27.6  0      +10.7  0         0    16753
+022  `First sign-off with spares`_       sign-off      +28.2  0      +10.4  0         0    17023
+023  `Release 1.3`_                      sign-off      +28.2  0      +10.4  0         0    17023
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -56,3 +59,5 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Release 1.1: 019-release.rst
 .. _Pilot check ECO: 020-pilot-eco.rst
 .. _Release 1.2: 021-release-1.2.rst
+.. _First sign-off with spares: 022-spares-first-signoff.rst
+.. _Release 1.3: 023-release-1.3.rst

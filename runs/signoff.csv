@@ -2,16 +2,16 @@ name,figure,value
 tabora_rcb,bench_cycles,67066
 tabora_rcb,bench_estimate_latency_cycles,59
 tabora_rcb,bench_re_per_cycle,2
-tabora_rcb,cell_area_um2,10197.8
+tabora_rcb,cell_area_um2,10470.6
 tabora_rcb,core_area_um2,29122.6
 tabora_rcb,die_area_um2,30984.4
-tabora_rcb,excepted_endpoints,7512
+tabora_rcb,excepted_endpoints,7516
 tabora_rcb,exceptions,26
-tabora_rcb,hold_slack_ns,0.010747
+tabora_rcb,hold_slack_ns,0.01036
 tabora_rcb,max_delays_ns,3.8138
 tabora_rcb,period_ns,0.8138
-tabora_rcb,power_mw,66.2809
-tabora_rcb,setup_slack_ns,0.027569
-tabora_rcb,synth_cells,45887
-tabora_rcb,timed_endpoints,63762
-tabora_rcb,wire_length_um,385297
+tabora_rcb,power_mw,66.48
+tabora_rcb,setup_slack_ns,0.028177
+tabora_rcb,synth_cells,45881
+tabora_rcb,timed_endpoints,63770
+tabora_rcb,wire_length_um,387585
