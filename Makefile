@@ -12,15 +12,33 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_LAYOUT := constraints/layout.sdc
 
 # BUILD FOLDERS
+# With ECO=switch every target below builds release 1.4's pilot check switch instead: the patches
+# in eco/ are applied to a copy of the sources, and the layout is release 1.3's routed database,
+# rebuilt in its own folder and changed in its metal and via layers alone.
 BUILD_ROOT ?= build
-FLOW_DIR := $(BUILD_ROOT)/flow
+ECO ?=
+BASE_FLOW_DIR := $(BUILD_ROOT)/flow
+SWITCH_DIR := $(BUILD_ROOT)/switch
+SWITCH_SOURCE := $(SWITCH_DIR)/src
+ifeq ($(ECO),switch)
+FLOW_DIR := $(SWITCH_DIR)/flow
+RTL_FILES := $(addprefix $(SWITCH_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
+TB_FILES := $(SWITCH_SOURCE)/tb/tabora_rcb_tb.sv
+TB_ARGS += +case_dir=$(SWITCH_SOURCE)/tests/cases
+SIM_DIR := $(SWITCH_DIR)/sim
+SIGNOFF_CONFIG := signoff/$(DESIGN)_switch.toml
+else ifneq ($(ECO),)
+$(error ECO=$(ECO) names no ECO; the one ECO is switch)
+else
+FLOW_DIR := $(BASE_FLOW_DIR)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+endif
 SYNTH_DIR := $(FLOW_DIR)/synth
 PNR_DIR := $(FLOW_DIR)/pnr
 VIEW_DIR := $(FLOW_DIR)/views
 REPORT_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_DIR := $(BUILD_ROOT)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # PLATFORM
@@ -54,6 +72,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
+  switch-source signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -84,6 +103,78 @@ $(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $
 	  $(STAMP) write $$@ $(PNR_DIR)/$(1).odb $$(inputs); \
 	fi
 endef
+ifeq ($(ECO),switch)
+# SWITCH ECO SOURCES
+# The sources' copy is laid anew whenever a patch or a patched file changes.
+SWITCH_PATCHES := $(sort $(wildcard eco/*.patch))
+SWITCH_ORIGINALS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*.*)) design.json
+$(SWITCH_DIR)/source.stamp: $(SWITCH_PATCHES) $(SWITCH_ORIGINALS) scripts/eco_design.py FORCE
+	@if $(STAMP) check $@ $(SWITCH_DIR)/design.json $(inputs); then echo "switch source: up to date"; else \
+	  echo "switch source: $(SWITCH_PATCHES)"; \
+	  rm -rf $(SWITCH_SOURCE) && mkdir -p $(SWITCH_SOURCE) && cp -r rtl model tb tests design.json $(SWITCH_SOURCE)/ && \
+	  for patch in $(SWITCH_PATCHES); do patch -s -p1 -d $(SWITCH_SOURCE) < $$patch || exit 1; done && \
+	  python3 scripts/eco_design.py --source $(SWITCH_SOURCE) --out $(SWITCH_DIR)/design.json && \
+	  $(STAMP) write $@ $(SWITCH_DIR)/design.json $(inputs); \
+	fi
+
+$(RTL_FILES) $(TB_FILES): $(SWITCH_DIR)/source.stamp ;
+$(addprefix sim-,$(TB_RUNS)): $(SWITCH_DIR)/source.stamp
+
+switch-source: $(SWITCH_DIR)/source.stamp
+
+# DELIVERED BASE
+# Release 1.3's layout is built by the base flow in its own folder and only read here. The ECO
+# starts only when the rebuilt final DEF, netlist and GDS match the digests of release 1.3's
+# release note. The demo changes one byte of a copy of the DEF and must see the check stop.
+BASE_NOTE := doc/release-1.3.rst
+BASE_PNR_DIR := $(BASE_FLOW_DIR)/pnr
+CHECK_BASE = python3 scripts/check_base.py --note $(BASE_NOTE) --netlist $(BASE_PNR_DIR)/final.v \
+  --gds $(BASE_FLOW_DIR)/views/$(DESIGN).gds
+
+$(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds: FORCE
+	@$(MAKE) --no-print-directory $@ ECO=
+
+$(STAMP_DIR)/base: $(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds scripts/check_base.py $(BASE_NOTE) FORCE | $(REPORT_DIR)
+	@$(CHECK_BASE) --def $(BASE_PNR_DIR)/final.def > $(REPORT_DIR)/base.rpt; status=$$?; cat $(REPORT_DIR)/base.rpt; \
+	  test $$status -eq 0 && mkdir -p $(STAMP_DIR) && cp $(REPORT_DIR)/base.rpt $@
+
+.PHONY: base-check-demo
+base-check-demo: $(STAMP_DIR)/base
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], 'wb').write(data)" $(BASE_PNR_DIR)/final.def $(PNR_DIR)/base_changed.def
+	if $(CHECK_BASE) --def $(PNR_DIR)/base_changed.def > $(LOG_DIR)/base_demo.log; then \
+	  echo "base check passed a DEF with one byte changed"; exit 1; fi
+	grep '^MISMATCH' $(LOG_DIR)/base_demo.log
+
+# METAL-ONLY ECO
+# The edit connects spare cells on release 1.3's routed database and writes a DEF with the
+# changed nets unrouted. A scratch session routes those nets alone, every other net held as
+# special wiring, and their wiring is spliced into that DEF, which becomes the final layout.
+ECO_COMMON := flow/settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
+
+$(STAMP_DIR)/switch_edit: $(STAMP_DIR)/base flow/switch_edit.tcl eco/spares_used.txt $(ECO_COMMON) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
+	@if $(STAMP) check $@ $(PNR_DIR)/switch_edit.def $(inputs); then echo "switch edit: up to date"; else \
+	  echo "switch edit: flow/switch_edit.tcl"; \
+	  BASE_DIR=$(BASE_PNR_DIR) $(RUN_STAGE) flow/switch_edit.tcl > $(LOG_DIR)/switch_edit.log 2>&1 || { tail -30 $(LOG_DIR)/switch_edit.log; exit 1; }; \
+	  $(STAMP) write $@ $(PNR_DIR)/switch_edit.def $(inputs); \
+	fi
+
+$(STAMP_DIR)/switch_route: $(STAMP_DIR)/switch_edit flow/switch_route.tcl scripts/splice_routes.py flow/settings.tcl FORCE
+	@if $(STAMP) check $@ $(PNR_DIR)/switch_route.def $(inputs); then echo "switch route: up to date"; else \
+	  echo "switch route: flow/switch_route.tcl"; \
+	  $(RUN_STAGE) flow/switch_route.tcl > $(LOG_DIR)/switch_route.log 2>&1 || { tail -30 $(LOG_DIR)/switch_route.log; exit 1; }; \
+	  python3 scripts/splice_routes.py --def $(PNR_DIR)/switch_edit.def --routed $(PNR_DIR)/switch_scratch.def \
+	    --nets $(PNR_DIR)/switch_nets.txt --out $(PNR_DIR)/switch_route.def || exit 1; \
+	  $(STAMP) write $@ $(PNR_DIR)/switch_route.def $(inputs); \
+	fi
+
+$(STAMP_DIR)/final: $(STAMP_DIR)/switch_route $(STAMP_DIR)/synth flow/switch_final.tcl $(ECO_COMMON) FORCE
+	@if $(STAMP) check $@ $(PNR_DIR)/final.odb $(inputs); then echo "final: up to date"; else \
+	  echo "final: flow/switch_final.tcl"; \
+	  BASE_DIR=$(BASE_PNR_DIR) $(RUN_STAGE) flow/switch_final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -30 $(LOG_DIR)/final.log; exit 1; }; \
+	  $(STAMP) write $@ $(PNR_DIR)/final.odb $(inputs); \
+	fi
+else
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,scan,floorplan))
 $(eval $(call stage,pins,scan,flow/pin_order.py flow/pin_positions.txt))
@@ -97,6 +188,10 @@ $(eval $(call stage,global_route,clock_tree))
 $(eval $(call stage,detail_route,global_route))
 $(eval $(call stage,eco,detail_route))
 $(eval $(call stage,final,eco))
+
+switch-source:
+	@$(MAKE) --no-print-directory switch-source ECO=switch
+endif
 
 floorplan: $(STAMP_DIR)/grid
 place: $(STAMP_DIR)/detail_place
@@ -202,9 +297,13 @@ PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
 
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(PNR_DIR)/scan.def --settings flow/settings.tcl \
-  --spares-used flow/spares_used.txt
-check-floorplan: $(STAMP_DIR)/detail_place
+# The ECO has no placement stage of its own, so its check reads the final layout with the ECO's
+# own list of used spares.
+SPARES_USED := $(if $(filter switch,$(ECO)),eco/spares_used.txt,flow/spares_used.txt)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(BASE_FLOW_DIR)/pnr/scan.def --settings flow/settings.tcl \
+  --spares-used $(SPARES_USED)
+CHECKED_STAGE := $(if $(filter switch,$(ECO)),final,detail_place)
+check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge, one
@@ -295,14 +394,25 @@ layout-report-demo: $(STAMP_DIR)/final
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
+# Release 1.3 is signed off on its own layout first, then the ECO on its own.
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check
-signoff: views
+signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED_DEF=$(PNR_DIR)/final.def || status=1; \
 	done; \
 	exit $$status
+
+ifeq ($(ECO),switch)
+signoff: signoff-layout
+else
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-layout ECO=switch || status=1; \
+	exit $$status
+endif
 
 ci-flow: synth $(STAMP_DIR)/detail_place check-floorplan check-floorplan-demo scan-shift-demo equivalence early
 

@@ -1,0 +1,1 @@
+# spare name, then the ECO and the function that it serves
