@@ -33,6 +33,7 @@ else
 FLOW_DIR := $(BASE_FLOW_DIR)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 endif
+SPARES_USED := $(if $(filter switch,$(ECO)),eco/spares_used.txt,flow/spares_used.txt)
 SYNTH_DIR := $(FLOW_DIR)/synth
 PNR_DIR := $(FLOW_DIR)/pnr
 VIEW_DIR := $(FLOW_DIR)/views
@@ -150,7 +151,7 @@ base-check-demo: $(STAMP_DIR)/base
 # The edit connects spare cells on release 1.3's routed database and writes a DEF with the
 # changed nets unrouted. A scratch session routes those nets alone, every other net held as
 # special wiring, and their wiring is spliced into that DEF, which becomes the final layout.
-ECO_COMMON := flow/settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
+ECO_COMMON := flow/settings.tcl flow/switch_settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
 
 $(STAMP_DIR)/switch_edit: $(STAMP_DIR)/base flow/switch_edit.tcl eco/spares_used.txt $(ECO_COMMON) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
 	@if $(STAMP) check $@ $(PNR_DIR)/switch_edit.def $(inputs); then echo "switch edit: up to date"; else \
@@ -159,7 +160,7 @@ $(STAMP_DIR)/switch_edit: $(STAMP_DIR)/base flow/switch_edit.tcl eco/spares_used
 	  $(STAMP) write $@ $(PNR_DIR)/switch_edit.def $(inputs); \
 	fi
 
-$(STAMP_DIR)/switch_route: $(STAMP_DIR)/switch_edit flow/switch_route.tcl scripts/splice_routes.py flow/settings.tcl FORCE
+$(STAMP_DIR)/switch_route: $(STAMP_DIR)/switch_edit flow/switch_route.tcl scripts/splice_routes.py flow/switch_settings.tcl FORCE
 	@if $(STAMP) check $@ $(PNR_DIR)/switch_route.def $(inputs); then echo "switch route: up to date"; else \
 	  echo "switch route: flow/switch_route.tcl"; \
 	  $(RUN_STAGE) flow/switch_route.tcl > $(LOG_DIR)/switch_route.log 2>&1 || { tail -30 $(LOG_DIR)/switch_route.log; exit 1; }; \
@@ -215,7 +216,7 @@ VIEW_STAMPS := $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,$(VIEW_CORNERS
 
 .PHONY: views-check views-check-demo
 
-views: $(VIEW_DIR)/$(DESIGN)_manifest.txt $(STAMP_DIR)/pictures
+views: $(VIEW_DIR)/$(DESIGN)_manifest.txt $(STAMP_DIR)/pictures $(if $(filter switch,$(ECO)),$(STAMP_DIR)/switch_picture)
 
 # The manifest is written at every call, because the commit and the run can change while the
 # views stay up to date.
@@ -269,6 +270,16 @@ $(STAMP_DIR)/pictures: $(STAMP_DIR)/final flow/pictures.tcl FORCE | $(REPORT_DIR
 	  $(STAMP) write $@ $(REPORT_DIR)/layout.png $(inputs); \
 	fi
 
+# The ECO's used spares and rerouted nets, over the whole block and close up.
+DRAW_SWITCH = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/switch_picture.tcl
+$(STAMP_DIR)/switch_picture: $(STAMP_DIR)/final flow/switch_picture.tcl eco/spares_used.txt FORCE | $(REPORT_DIR)
+	@if $(STAMP) check $@ $(REPORT_DIR)/layout_switch.png $(inputs); then echo "switch picture: up to date"; else \
+	  echo "switch picture: flow/switch_picture.tcl"; \
+	  $(DRAW_SWITCH) > $(LOG_DIR)/switch_picture.log 2>&1 || { tail -20 $(LOG_DIR)/switch_picture.log; exit 1; }; \
+	  grep -q '^Error' $(LOG_DIR)/switch_picture.log && { grep '^Error' $(LOG_DIR)/switch_picture.log; exit 1; }; \
+	  $(STAMP) write $@ $(REPORT_DIR)/layout_switch.png $(inputs); \
+	fi
+
 # VIEWS CHECK
 # The block is read as the top reads it, from its LEF and each corner's model with that corner's
 # hand-off constraints, and every port's slack must come within 2 ps of the routed block's own.
@@ -299,7 +310,6 @@ early: $(STAMP_DIR)/detail_place
 
 # The ECO has no placement stage of its own, so its check reads the final layout with the ECO's
 # own list of used spares.
-SPARES_USED := $(if $(filter switch,$(ECO)),eco/spares_used.txt,flow/spares_used.txt)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(BASE_FLOW_DIR)/pnr/scan.def --settings flow/settings.tcl \
   --spares-used $(SPARES_USED)
 CHECKED_STAGE := $(if $(filter switch,$(ECO)),final,detail_place)
