@@ -74,7 +74,8 @@ comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
   switch-source signoff-layout \
-  scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo signoff ci ci-flow clean-flow FORCE
+  scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo \
+  wire-by-layer wire-by-layer-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -400,6 +401,47 @@ layout-report-demo: $(STAMP_DIR)/final
 	if LAYOUT_CORNER=fast LAYOUT_SDC=$(LAYOUT_DEMO_SDC) $(RUN_STAGE) scripts/layout_report.tcl > $(LOG_DIR)/layout_demo.log 2>&1; then \
 	  echo "layout report passed the bad constraints"; exit 1; fi
 	grep -E '^(UNDER MARGIN|worst port|Error)' $(LOG_DIR)/layout_demo.log | head -8
+
+# RELEASE 1.4 AGAINST RELEASE 1.3
+# The ECO's run record compares its final layout with the base's. These targets read both
+# layouts as built and build neither, so make final runs first with and without ECO=switch.
+# COMPARE_BEFORE and COMPARE_AFTER name other layout folders.
+COMPARE_BEFORE ?= $(BASE_FLOW_DIR)/pnr
+COMPARE_AFTER ?= $(SWITCH_DIR)/flow/pnr
+COMPARE_DIR ?= $(BUILD_ROOT)/compare
+WIRE_BY_LAYER = python3 scripts/wire_by_layer.py --lef $(TECH_LEF)
+REROUTED_NETS := $(COMPARE_DIR)/rerouted_nets.txt
+
+$(COMPARE_DIR):
+	mkdir -p $@
+
+# Wire length by layer, vias by cut layer and the nets that differ
+wire-by-layer: | $(COMPARE_DIR)
+	$(WIRE_BY_LAYER) --before $(COMPARE_BEFORE)/final.def --after $(COMPARE_AFTER)/final.def \
+	  --rerouted-out $(REROUTED_NETS) > $(COMPARE_DIR)/wire_by_layer.rpt; \
+	  status=$$?; cat $(COMPARE_DIR)/wire_by_layer.rpt; exit $$status
+
+# The base layout compared with itself must show no difference. Three broken copies of its DEF
+# must each stop the script at the broken line: a via that neither the LEF nor the DEF defines,
+# a point with a fourth value, and a net that has lost its closing semicolon.
+WIRE_DEMO_DEF = $(COMPARE_BEFORE)/final.def
+wire-by-layer-demo: | $(COMPARE_DIR)
+	$(WIRE_BY_LAYER) --before $(WIRE_DEMO_DEF) --after $(WIRE_DEMO_DEF) --same > $(COMPARE_DIR)/wire_demo_same.rpt
+	grep -A6 '^nets that differ' $(COMPARE_DIR)/wire_demo_same.rpt
+	line=$$(grep -n -m1 ' VIA34$$' $(WIRE_DEMO_DEF) | cut -d: -f1); \
+	  sed "$${line}s/ VIA34$$/ VIA35/" $(WIRE_DEMO_DEF) > $(COMPARE_DIR)/broken_via.def; echo "$$line" > $(COMPARE_DIR)/broken_via.line
+	line=$$(grep -n -m1 -E '^ +NEW M[0-9] \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$' $(WIRE_DEMO_DEF) | cut -d: -f1); \
+	  sed -E "$${line}s/\( \* ([0-9]+) \)$$/( * \1 7 8 )/" $(WIRE_DEMO_DEF) > $(COMPARE_DIR)/broken_point.def; \
+	  echo "$$line" > $(COMPARE_DIR)/broken_point.line
+	line=$$(awk '/^NETS / {nets = 1; next} nets && / ;$$/ {print NR; exit}' $(WIRE_DEMO_DEF)); \
+	  sed "$${line}s/ ;$$//" $(WIRE_DEMO_DEF) > $(COMPARE_DIR)/broken_end.def; echo "$$(($$line + 1))" > $(COMPARE_DIR)/broken_end.line
+	for case in broken_via broken_point broken_end; do \
+	  if $(WIRE_BY_LAYER) --before $(COMPARE_DIR)/$$case.def --after $(COMPARE_DIR)/$$case.def > $(COMPARE_DIR)/$$case.log; then \
+	    echo "wire by layer passed $$case.def"; exit 1; fi; \
+	  cat $(COMPARE_DIR)/$$case.log; \
+	  grep -q "^ERROR $(COMPARE_DIR)/$$case.def:$$(cat $(COMPARE_DIR)/$$case.line): " $(COMPARE_DIR)/$$case.log || exit 1; \
+	  rm $(COMPARE_DIR)/$$case.def; \
+	done
 
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
