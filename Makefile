@@ -75,7 +75,7 @@ comma := ,
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
   switch-source signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo \
-  wire-by-layer wire-by-layer-demo signoff ci ci-flow clean-flow FORCE
+  wire-by-layer wire-by-layer-demo clock-arrivals clock-arrivals-demo signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -442,6 +442,47 @@ wire-by-layer-demo: | $(COMPARE_DIR)
 	  grep -q "^ERROR $(COMPARE_DIR)/$$case.def:$$(cat $(COMPARE_DIR)/$$case.line): " $(COMPARE_DIR)/$$case.log || exit 1; \
 	  rm $(COMPARE_DIR)/$$case.def; \
 	done
+
+# Clock arrival at every register and macro clock pin, one session for each layout and corner
+CLOCK_ARRIVALS = $(RUN_STAGE) scripts/clock_arrivals.tcl
+COMPARE_ARRIVALS = python3 scripts/compare_arrivals.py
+clock-arrivals: | $(COMPARE_DIR)
+	status=0; for corner in slow fast; do \
+	  for side in before:$(COMPARE_BEFORE) after:$(COMPARE_AFTER); do \
+	    name=$${side%%:*}_$$corner; folder=$${side#*:}; \
+	    ARRIVAL_CORNER=$$corner ARRIVAL_DB=$$folder/final.odb ARRIVAL_SPEF=$$folder/final.spef \
+	      ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_$$name.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_$$name.log 2>&1 || status=1; \
+	    grep -E '^(sinks of|Error)' $(COMPARE_DIR)/arrivals_$$name.log; \
+	  done; \
+	  $(COMPARE_ARRIVALS) --before $(COMPARE_DIR)/arrivals_before_$$corner.txt --after $(COMPARE_DIR)/arrivals_after_$$corner.txt \
+	    > $(COMPARE_DIR)/arrivals_$$corner.rpt || status=1; \
+	  head -60 $(COMPARE_DIR)/arrivals_$$corner.rpt; \
+	done; exit $$status
+
+# Two sessions on the base layout must agree at every sink. The comparison must reject a slow
+# file against a fast one and a file cut short, and the session must stop on a missing SPEF.
+clock-arrivals-demo: | $(COMPARE_DIR)
+	for run in 1 2; do \
+	  ARRIVAL_CORNER=slow ARRIVAL_DB=$(COMPARE_BEFORE)/final.odb ARRIVAL_SPEF=$(COMPARE_BEFORE)/final.spef \
+	    ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_demo_$$run.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_demo_$$run.log 2>&1 || exit 1; \
+	done
+	$(COMPARE_ARRIVALS) --before $(COMPARE_DIR)/arrivals_demo_1.txt --after $(COMPARE_DIR)/arrivals_demo_2.txt > $(COMPARE_DIR)/arrivals_demo.rpt
+	grep -E '^(sinks|largest)' $(COMPARE_DIR)/arrivals_demo.rpt
+	grep -q '^sinks changed by more than 0.1 ps: 0$$' $(COMPARE_DIR)/arrivals_demo.rpt
+	grep -q '^largest change: late +0.0000 ps, early +0.0000 ps' $(COMPARE_DIR)/arrivals_demo.rpt
+	ARRIVAL_CORNER=fast ARRIVAL_DB=$(COMPARE_BEFORE)/final.odb ARRIVAL_SPEF=$(COMPARE_BEFORE)/final.spef \
+	  ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_demo_fast.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_demo_fast.log 2>&1
+	head -1000 $(COMPARE_DIR)/arrivals_demo_1.txt > $(COMPARE_DIR)/arrivals_demo_short.txt
+	for case in fast:'at the slow corner' short:'no closing sink count'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if $(COMPARE_ARRIVALS) --before $(COMPARE_DIR)/arrivals_demo_1.txt --after $(COMPARE_DIR)/arrivals_demo_$$name.txt \
+	    > $(COMPARE_DIR)/arrivals_demo_$$name.rpt; then echo "arrival comparison passed arrivals_demo_$$name.txt"; exit 1; fi; \
+	  cat $(COMPARE_DIR)/arrivals_demo_$$name.rpt; grep -q "^ERROR .*$$fault" $(COMPARE_DIR)/arrivals_demo_$$name.rpt || exit 1; \
+	done
+	if ARRIVAL_CORNER=slow ARRIVAL_DB=$(COMPARE_BEFORE)/final.odb ARRIVAL_SPEF=$(COMPARE_DIR)/missing.spef \
+	  ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_demo_missing.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_demo_missing.log 2>&1; then \
+	  echo "clock arrival session ran without its SPEF"; exit 1; fi
+	grep '^Error' $(COMPARE_DIR)/arrivals_demo_missing.log
 
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
