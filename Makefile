@@ -75,7 +75,8 @@ comma := ,
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
   switch-source signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo \
-  wire-by-layer wire-by-layer-demo clock-arrivals clock-arrivals-demo signoff ci ci-flow clean-flow FORCE
+  wire-by-layer wire-by-layer-demo clock-arrivals clock-arrivals-demo drc-windows drc-windows-demo \
+  signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -483,6 +484,39 @@ clock-arrivals-demo: | $(COMPARE_DIR)
 	  ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_demo_missing.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_demo_missing.log 2>&1; then \
 	  echo "clock arrival session ran without its SPEF"; exit 1; fi
 	grep '^Error' $(COMPARE_DIR)/arrivals_demo_missing.log
+
+# DRC windows that the ECO's sign-off runs read, against the nets that it routed again and the
+# spares that it used. Seeded draws go to folders of their own under build/signoff-drc, such as
+# build/signoff-drc/seed1 for --only drc --seed 1. The nets come from wire-by-layer, which runs
+# first. The target fails while a listed net or spare lies in a window that no run read.
+DRC_WINDOWS = python3 scripts/drc_windows.py --lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(THREADS)
+DRC_DEF ?= $(COMPARE_AFTER)/final.def
+DRC_NETS ?= $(REROUTED_NETS)
+DRC_INSTANCES ?= eco/spares_used.txt
+DRC_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)_switch $(sort $(wildcard $(BUILD_ROOT)/signoff-drc/*))
+drc-windows: | $(COMPARE_DIR)
+	$(DRC_WINDOWS) --def $(DRC_DEF) --nets $(DRC_NETS) --instances $(DRC_INSTANCES) $(DRC_RUNS) \
+	  > $(COMPARE_DIR)/drc_windows.rpt; status=$$?; cat $(COMPARE_DIR)/drc_windows.rpt; exit $$status
+
+# With every spare cell of the base listed, the base's own sign-off run alone must leave some
+# unread. A copy of the base DEF with one more line must be refused as another layout, and so
+# must a folder without window files.
+DRC_DEMO_DEF = $(COMPARE_BEFORE)/final.def
+DRC_DEMO_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)
+drc-windows-demo: | $(COMPARE_DIR)
+	grep -oE '^ +- spare_[0-9]+_[a-z0-9]+_[0-9]+ ' $(DRC_DEMO_DEF) | awk '{print $$2}' > $(COMPARE_DIR)/base_spares.txt
+	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt $(DRC_DEMO_RUNS) \
+	  > $(COMPARE_DIR)/drc_demo_spares.rpt; then echo "DRC windows passed every spare on one run"; exit 1; fi
+	grep -E '^(windows|listed objects|FAIL)' $(COMPARE_DIR)/drc_demo_spares.rpt
+	{ cat $(DRC_DEMO_DEF); echo; } > $(COMPARE_DIR)/drc_demo_other.def
+	if $(DRC_WINDOWS) --def $(COMPARE_DIR)/drc_demo_other.def --instances $(COMPARE_DIR)/base_spares.txt $(DRC_DEMO_RUNS) \
+	  > $(COMPARE_DIR)/drc_demo_other.rpt; then echo "DRC windows took a run of another layout"; exit 1; fi
+	rm $(COMPARE_DIR)/drc_demo_other.def
+	grep '^ERROR .*the run read another layout' $(COMPARE_DIR)/drc_demo_other.rpt
+	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt $(COMPARE_DIR) \
+	  > $(COMPARE_DIR)/drc_demo_empty.rpt; then echo "DRC windows took a folder without windows"; exit 1; fi
+	grep '^ERROR .*holds no DRC window files' $(COMPARE_DIR)/drc_demo_empty.rpt
 
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
