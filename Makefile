@@ -418,6 +418,7 @@ $(COMPARE_DIR):
 
 # Wire length by layer, vias by cut layer and the nets that differ
 wire-by-layer: | $(COMPARE_DIR)
+	rm -f $(REROUTED_NETS)
 	$(WIRE_BY_LAYER) --before $(COMPARE_BEFORE)/final.def --after $(COMPARE_AFTER)/final.def \
 	  --rerouted-out $(REROUTED_NETS) > $(COMPARE_DIR)/wire_by_layer.rpt; \
 	  status=$$?; cat $(COMPARE_DIR)/wire_by_layer.rpt; exit $$status
@@ -450,7 +451,7 @@ COMPARE_ARRIVALS = python3 scripts/compare_arrivals.py
 clock-arrivals: | $(COMPARE_DIR)
 	status=0; for corner in slow fast; do \
 	  for side in before:$(COMPARE_BEFORE) after:$(COMPARE_AFTER); do \
-	    name=$${side%%:*}_$$corner; folder=$${side#*:}; \
+	    name=$${side%%:*}_$$corner; folder=$${side#*:}; rm -f $(COMPARE_DIR)/arrivals_$$name.txt; \
 	    ARRIVAL_CORNER=$$corner ARRIVAL_DB=$$folder/final.odb ARRIVAL_SPEF=$$folder/final.spef \
 	      ARRIVAL_OUT=$(COMPARE_DIR)/arrivals_$$name.txt $(CLOCK_ARRIVALS) > $(COMPARE_DIR)/arrivals_$$name.log 2>&1 || status=1; \
 	    grep -E '^(sinks of|Error)' $(COMPARE_DIR)/arrivals_$$name.log; \
@@ -508,7 +509,8 @@ drc-windows-demo: | $(COMPARE_DIR)
 	grep -oE '^ +- spare_[0-9]+_[a-z0-9]+_[0-9]+ ' $(DRC_DEMO_DEF) | awk '{print $$2}' > $(COMPARE_DIR)/base_spares.txt
 	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt $(DRC_DEMO_RUNS) \
 	  > $(COMPARE_DIR)/drc_demo_spares.rpt; then echo "DRC windows passed every spare on one run"; exit 1; fi
-	grep -E '^(windows|listed objects|FAIL)' $(COMPARE_DIR)/drc_demo_spares.rpt
+	grep -E '^(windows|listed objects)' $(COMPARE_DIR)/drc_demo_spares.rpt
+	grep '^FAIL some listed objects lie in windows that no run read' $(COMPARE_DIR)/drc_demo_spares.rpt
 	{ cat $(DRC_DEMO_DEF); echo; } > $(COMPARE_DIR)/drc_demo_other.def
 	if $(DRC_WINDOWS) --def $(COMPARE_DIR)/drc_demo_other.def --instances $(COMPARE_DIR)/base_spares.txt $(DRC_DEMO_RUNS) \
 	  > $(COMPARE_DIR)/drc_demo_other.rpt; then echo "DRC windows took a run of another layout"; exit 1; fi

@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_by_layer import Layout, ParseError, plain  # noqa: E402
+from wire_by_layer import Layout, ParseError, plain
 
 ROTATED = {"E", "W", "FE", "FW"}
 # Margin of a window's cut shapes beyond its own box. The window files hold every shape that
