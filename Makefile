@@ -128,9 +128,11 @@ switch-source: $(SWITCH_DIR)/source.stamp
 # DELIVERED BASE
 # Release 1.3's layout is built by the base flow in its own folder and only read here. The ECO
 # starts only when the rebuilt final DEF, netlist and GDS match the digests of release 1.3's
-# release note. The demo changes one byte of a copy of the DEF and must see the check stop.
+# release note. The demo hands the build a copy of the DEF with one byte changed and must see it
+# stop before the edit.
 BASE_NOTE := doc/release-1.3.rst
 BASE_PNR_DIR := $(BASE_FLOW_DIR)/pnr
+BASE_DEF ?= $(BASE_PNR_DIR)/final.def
 CHECK_BASE = python3 scripts/check_base.py --note $(BASE_NOTE) --netlist $(BASE_PNR_DIR)/final.v \
   --gds $(BASE_FLOW_DIR)/views/$(DESIGN).gds
 
@@ -138,16 +140,17 @@ $(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds: FORCE
 	@$(MAKE) --no-print-directory $@ ECO=
 
 $(STAMP_DIR)/base: $(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds scripts/check_base.py $(BASE_NOTE) FORCE | $(REPORT_DIR)
-	@$(CHECK_BASE) --def $(BASE_PNR_DIR)/final.def > $(REPORT_DIR)/base.rpt; status=$$?; cat $(REPORT_DIR)/base.rpt; \
+	@$(CHECK_BASE) --def $(BASE_DEF) > $(REPORT_DIR)/base.rpt; status=$$?; cat $(REPORT_DIR)/base.rpt; \
 	  test $$status -eq 0 && mkdir -p $(STAMP_DIR) && cp $(REPORT_DIR)/base.rpt $@
 
 .PHONY: base-check-demo
 base-check-demo: $(STAMP_DIR)/base
 	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
 	  open(sys.argv[2], 'wb').write(data)" $(BASE_PNR_DIR)/final.def $(PNR_DIR)/base_changed.def
-	if $(CHECK_BASE) --def $(PNR_DIR)/base_changed.def > $(LOG_DIR)/base_demo.log; then \
-	  echo "base check passed a DEF with one byte changed"; exit 1; fi
-	grep '^MISMATCH' $(LOG_DIR)/base_demo.log
+	if $(MAKE) --no-print-directory $(STAMP_DIR)/switch_edit ECO=switch BASE_DEF=$(PNR_DIR)/base_changed.def \
+	  > $(LOG_DIR)/base_demo.log 2>&1; then echo "the ECO went on from a DEF with one byte changed"; exit 1; fi
+	grep -E '^(MISMATCH|base check)' $(LOG_DIR)/base_demo.log
+	! grep '^switch edit' $(LOG_DIR)/base_demo.log
 
 # METAL-ONLY ECO
 # The edit connects spare cells on release 1.3's routed database and writes a DEF with the

@@ -8,7 +8,8 @@ covers it. A second set of cases (R2) came from a later reading of the plan,
 and a third (R3) from a review of release 1.1's clock gating. The E cases
 come from the review of release 1.2's plan, the pilot check as an ECO, and
 the R4 cases from building it. The S cases come from the review of release
-1.3's plan, a new base layout with spare cells.
+1.3's plan, a new base layout with spare cells, and the M cases from the
+review of release 1.4's plan, the pilot check switch as a metal-only ECO.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -308,3 +309,77 @@ Bench runs are named by their ``+test`` value.
        release 1.2's rebuild gave its DEF and LEF byte for byte but a GDS
        that differed in its dates alone.
      - Tabora-RCB 1.3 release note; run 023 record
+   * - M-1
+     - The nearest reset-tree leaf to the groups beside the status
+       registers (``net1839``, 3 um from a group) has six M6 segments and
+       one M7 segment, and 22 of the 35 reset-tree nets and 223 of the 781
+       scan-enable nets use M6 or M7. The ECO destroys and routes again each
+       net whose pins change, so tapping one deletes or redraws held wiring.
+     - high
+     - Before it connects anything, the ECO stage lists every net that it
+       taps or rewires with the layers that it uses, and stops if one
+       reaches M6 or above. Reset and clock leaves, the chain link and the
+       scan enable are chosen among nets below M6: the reset leaf taken is
+       ``net1831`` on M1 to M4, 31 um from the flop, and ``net1839`` is
+       passed over.
+     - the stage's tap report (20 nets, none above M5); the frozen layers
+       items, runs 024 and 025
+   * - M-2
+     - The clock root ``clknet_0_clk`` runs on M6 and M7 over the decode and
+       the pilot-error cut. The router moves neighbours and clock trunks
+       that the ECO never touched, and a moved root changes every clock
+       arrival, with 0.36 ps between release 1.3's worst hold (+10.36 ps)
+       and the block's 10 ps margin. A rerouted-net ceiling taken from the
+       stage's own count bounds nothing.
+     - high
+     - The changed nets are routed in a scratch session read from the DEF,
+       every other net made special with its wiring as special shapes, and
+       their wiring is spliced into the edited DEF. The ceiling of 31
+       rerouted nets is the planned list (20 tapped nets and 11 new ones),
+       set in the configuration before the run. Clock arrivals at every
+       sink are compared before and after.
+     - sign-off ``nets_rerouted`` 31 and the frozen clock-tree and layers
+       items; the clock arrival comparison and hold, run 025 record
+   * - M-3
+     - A pilot-error beat accepted at the edge that starts the write's core
+       cycle W reads the table in W but is checked in W+1 with the new
+       switch. A rule that only beats looked up after W see the new value
+       needs a second, lookup-stage copy of the switch, which the one-flop
+       ECO lacks, so either equivalence or the bench fails on that beat.
+     - high
+     - The switch acts at the check stage from the beat accepted at the
+       start of W, one beat earlier than a table write, and the patched RTL
+       feeds ``pilot_off`` to the check with no lookup-stage copy. The
+       interface's meeting cases give the boundary beat.
+     - the pilot run's boundary beat; fault entries for the switch acting a
+       cycle early and a cycle late; equivalence, runs 024 and 025
+   * - M-4
+     - Release 1.2's CI ran the sign-off command's lock, design and bench
+       groups on the ECO's configuration, but the plan had CI run only the
+       bench on the patched copy, so a patch that breaks coverage or the
+       design checks lands unseen.
+     - medium
+     - CI applies the patches, runs the model's tests and every bench run on
+       the copy, regenerates its cases and compares them, and runs the
+       sign-off command's lock, design, bench, coverage and mutant checks on
+       the ECO's configuration.
+     - ``make ci``, step ``switch-function``
+   * - M-5
+     - ``CHECKS`` must keep its value through a register-port reset, and a
+       patch that clears it there passes every planned fault.
+     - medium
+     - A fault entry clears ``pilot_off`` on the register-port reset, and
+       the bench reads ``CHECKS`` after that reset.
+     - fault entry ``switch_port_reset``; the pilot run's read after the
+       register-port reset
+   * - M-6
+     - The technology LEF's VIA12 carries an M1 shape, so each new via on a
+       spare's pin, and each removed one on a tied input, can read as an M1
+       change, and V1 changes in any case.
+     - low
+     - A trial on one spare decided that M1 cannot be held: the frozen
+       layers item found a new VIA12 on each of the spare's two tie nets and
+       on its output. M1 and V1 are listed among the changed masks, with M2
+       to M5 and V2 to V4.
+     - the one-spare trial and the frozen layers items, run 024 record;
+       Tabora-RCB 1.4 release note

@@ -982,3 +982,114 @@ digests (run 023). The patches, the ECO build, its stage and its sign-off
 configuration are no longer in the tree. The pilot run is the twelfth run of
 the bench, and the main sign-off configuration judges all twelve, with
 coverage and mutants, on the new sources.
+
+Release 1.4: pilot check switch
+-------------------------------
+
+Release 1.2's pilot check drops every DMRS beat whose symbol is neither of
+its context's two DMRS symbols, and nothing could turn it off. If the beam
+combiner is ever set up with a third DMRS symbol, every beat of it is lost.
+Release 1.4 adds a global switch, ``CHECKS.pilot_off`` at word 0x803
+(interface, section Register map), as a change of the metal and via layers
+alone on release 1.3, so that wafers of 1.3's base layers can take it.
+
+Function
+~~~~~~~~
+
+``CHECKS.pilot_off`` is a core flop, reset to 0 (check on) by the core reset
+and never by the register-port reset. With it set, ``pilot_error`` in
+``rcb_in`` is held low, so a DMRS beat whose symbol is not ``dmrs1`` is taken
+as a ``dmrs2`` beat, as in release 1.1, and is neither dropped nor counted.
+The flop feeds the check stage directly. A register write takes effect at the
+end of its core cycle W, and the beat that the check stage judges in W+1 was
+accepted at the edge that starts W and looked up in W. So the switch acts one
+beat earlier than a table write, which that beat still reads old. A second,
+lookup-stage copy of the switch would have kept the two in step, but it needs
+a flop on the gated lookup clock and a second spare flop, and firmware sets
+the switch while the streams concerned are quiet anyway (interface, section
+Same-cycle accesses).
+
+The change of function is a set of patches in ``eco/`` on the RTL, the model,
+the bench and its cases. ``make`` applies them to a copy in
+``build/switch/src``, so that the sources in ``rtl/`` stay release 1.3's and
+``make`` rebuilds its layout from them. ``make ECO=switch`` builds every
+target from the copy instead, and ``signoff/tabora_rcb_switch.toml`` judges
+it with the same limits.
+
+Logic in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3's gates the switch is eleven spare cells from four groups
+near the register port, the table's status registers and the input stage's
+check, listed with their functions in ``eco/spares_used.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - ``pilot_off`` (its QN gives ``~pilot_off``)
+     - SDFHx1 in group 29
+   * - address 0x803
+     - NOR2 of ``address_q[1]`` and ``[0]`` QN, NAND3 with two decode nets of
+       release 1.3 (bits 11 to 4, and bits 3 and 2)
+   * - ``CHECKS`` write and its inverse
+     - NOR3 of the inverted select, ``~access`` and ``~access_write``, INV
+   * - next state
+     - AO22 of the write and ``~write_data_q[0]`` or its inverse and
+       ``~pilot_off``, giving the inverted next value, then NOR2 with a leaf
+       of the core reset tree that carries the asserted level
+   * - read data bit 0
+     - NOR2 of the inverted select and ``~pilot_off``, then a low-threshold
+       NOR2 and INV that OR it into ``access_rdata[0]``'s old input
+   * - pilot-error term
+     - low-threshold AND2 of the term and ``~pilot_off``, taking both loads
+       of the old term (``drop_pilot``'s gate and the skid entries' ``good``
+       bit)
+
+The ECO stage finds every net by query. The pilot-error term is the input of
+``drop_pilot``'s gate whose function of the lookup registers, evaluated from
+the cells' Liberty functions, is the pilot error. The address decode nets are
+those among the nets that the address registers reach whose function is a
+product of address literals, fewest nets first. The reset is the nearest leaf
+of the tree from ``u_core_reset`` below the held layers, whichever level it
+carries. The clock is the nearest ungated ``clk`` leaf that already clocks
+context-table registers, and the flop joins core chain 6 after the flop
+nearest to it, which keeps the core chains within two flops. Each spare is
+the free one of its kind in the group nearest to the cells it connects with,
+the low-threshold ones first for the two timed paths.
+
+Read data bit 0 binds the change. Its old input comes late from the table's
+read multiplexer, on a path from the register port's address registers bound
+by one core period. An AO21 there left 4.8 ps on the flow's extraction, and
+the low-threshold NOR2 and INV leave 13.6 ps (section Release 1.4 run
+record in runs/).
+
+Masks
+~~~~~
+
+Nothing is added, removed, moved or resized, so the base layers are release
+1.3's. M6 to M9 and the vias from V5 up are held, M8 and M9 because they
+carry the power grid and M6 and M7 because the clock root and long nets run
+there. The changed nets are routed on M2 to M4, which they fit, so no new
+wiring goes on M5. Every net that the stage taps or
+rewires is listed with the layers that it uses before anything is connected,
+and the stage stops if one reaches M6 or above, so taps are chosen among nets
+below M6. The nearest reset leaf to the flop, with wiring on M6 and M7, was
+passed over for one 31 um away on M1 to M4.
+
+The router would move wiring that the ECO never touched, the clock root on M6
+included. The changed nets are therefore routed in a session of their own
+read from the edited DEF, in which every other net is special and its wiring
+is special shapes, and their wiring is spliced into the edited DEF. M1 cannot
+be held: a trial on one spare showed a VIA12, whose M1 enclosure is part of
+the via, at each new connection to a spare's pin and at each tied input that
+was freed. M5 and V4 still change, because a tapped net loses its old
+wiring before it is routed again. Two tapped nets had some on M5: one decode
+net, and the net of ``write_data_q[0]``, whose every net reaches M5. So the
+masks that change are M1 to M5 and V1 to V4, and the sign-off's frozen
+layers are V5 and M6 to M9 with the vias between them.
+
+The ECO starts only when the rebuilt final DEF, netlist and GDS of release
+1.3 match the digests of the 1.3 release note, and that check stops on a copy
+of the DEF with one byte changed (``make base-check-demo ECO=switch``).
