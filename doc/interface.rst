@@ -386,6 +386,12 @@ and to ``INFO`` are ignored and set no status.
      - beats dropped, saturating at 65535
      - read, any write clears
      - 0
+   * - ``0x803``
+     - ``CHECKS``
+     - 0
+     - ``pilot_off``: the pilot check is off (release 1.4)
+     - read/write
+     - 0
 
 Context configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -418,6 +424,24 @@ estimator update from that symbol.
 Release 1.1 has no pilot check. It takes any DMRS beat whose symbol is not
 ``dmrs1`` as a ``dmrs2`` beat, so a third DMRS symbol runs the drift loop
 twice in one repetition, and its ``STATUS`` bit 3 reads as zero.
+
+Pilot check switch
+~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the check can be turned off with ``CHECKS.pilot_off``. While
+it is set no beat is a pilot error. A DMRS beat whose symbol is not ``dmrs1``
+is then taken as a ``dmrs2`` beat, as in release 1.1, and neither sets
+``pilot`` nor counts in ``DROP_COUNT``. Bits already set stay until they are
+cleared. Disabled and out-of-range beats are dropped as before.
+
+A ``CHECKS`` write applies to the beat accepted on the ``clk`` edge that
+starts the write's core cycle and to every later beat. Beats accepted on
+earlier edges are judged with the old value. This is one beat earlier than a
+table write, which applies from the edge that ends its core cycle.
+
+``pilot_off`` is cleared by the core reset and kept through a register-port
+reset. In releases 1.2 and 1.3 address ``0x803`` is unmapped, so the check is
+always on.
 
 Where requests meet
 -------------------
@@ -480,5 +504,21 @@ Where requests meet
      - the new error wins and its bit stays set
    * - a ``DROP_COUNT`` write in the cycle a beat is dropped
      - the counter becomes 1 if a beat is dropped in that cycle, else 0
+   * - a ``CHECKS`` write while DMRS beats arrive (release 1.4)
+     - beats accepted from the edge that starts the write's core cycle take
+       the new value and earlier ones the old, so one symbol can be judged
+       partly each way. Firmware changes ``CHECKS`` while the streams of the
+       contexts concerned are quiet
+   * - a ``CHECKS`` write in the core cycle in which a pilot error is dropped
+       (release 1.4)
+     - the error was judged before the write, so it sets ``pilot`` and is
+       counted whatever the write sets
+   * - a ``CHECKS`` read requested in the first cycle after a reset ends
+       (release 1.4)
+     - after a core reset it reads zero, the check on. After a register-port
+       reset it reads the value written before the reset
+   * - a register-port reset while ``pilot_off`` is set (release 1.4)
+     - ``pilot_off`` stays set, and no beat during or after the reset is a
+       pilot error
    * - ``m_axis_tready`` low for any time
      - no beat is lost; ``s_axis_tready`` falls once output credits run out
