@@ -40,3 +40,33 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 31
+
+# The switch's faults stand in for mutants, which the default draw may not put on its lines. Each
+# patch applies to the patched copy of the sources.
+[[fault]]
+patch = "eco/faults/switch_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_port_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_read_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/switch_late.patch"
+fails = "bench"

@@ -1,0 +1,27 @@
+deliberate test bug: the pilot check reads a copy of CHECKS.pilot_off registered once more, one beat late.
+The pilot run must fail with it applied to the patched copy.
+
+diff -u a/build/switch/src/rtl/rcb_in.sv b/build/switch/src/rtl/rcb_in.sv
+--- a/build/switch/src/rtl/rcb_in.sv
++++ b/build/switch/src/rtl/rcb_in.sv
+@@ -198,6 +198,7 @@
+   logic        after_dmrs1;
+   logic        after_dmrs2;
+   logic        pilot_error;
++  logic        pilot_off_q;
+   logic [9:0]  base_offset;
+   logic [9:0]  symbol_offset;
+   skid_entry_t skid_input;
+@@ -208,7 +209,11 @@
+   assign after_dmrs1 = look_symbol > look_dmrs1;
+   assign after_dmrs2 = look_symbol > look_dmrs2;
+   // The switch is read here, in the check stage, with no copy in the lookup stage.
+-  assign pilot_error = look_dmrs & (look_symbol != look_dmrs1) & (look_symbol != look_dmrs2) & ~pilot_off;
++  assign pilot_error = look_dmrs & (look_symbol != look_dmrs1) & (look_symbol != look_dmrs2) & ~pilot_off_q;
++
++  always_ff @(posedge clk) begin
++    pilot_off_q <= pilot_off;
++  end
+   assign base_offset = look_acc_base + pair_index[9:0];
+   assign symbol_offset = {6'b0, look_symbol} * look_width[9:0]
+                        - (look_width[9:0] & {10{after_dmrs1}})
