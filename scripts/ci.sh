@@ -27,10 +27,21 @@ regenerate_cases() {
   python3 model/gen_cases.py --output build/ci/cases && diff -r -x faults tests/cases build/ci/cases
 }
 
+# The pilot check switch's patches are applied to a copy, whose model, cases, bench, coverage and
+# mutants are judged on their own, the last three by the ECO's sign-off configuration.
+switch_function() {
+  make switch-source && \
+    python3 -m pytest -q build/switch/src/model && \
+    rm -rf build/ci/switch-cases && python3 build/switch/src/model/gen_cases.py --output build/ci/switch-cases && \
+    diff -r -x faults build/switch/src/tests/cases build/ci/switch-cases && \
+    signoff run signoff/tabora_rcb_switch.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-switch
+}
+
 step model python3 -m pytest -q model
 step cases regenerate_cases
 step banks python3 model/bank_analysis.py
 step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step switch-function switch_function
 step flow make ci-flow
 
 [ -z "$failures" ] || echo "failed steps:$failures"
