@@ -527,7 +527,8 @@ drc-windows-demo: | $(COMPARE_DIR)
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
 # Release 1.3 is signed off on its own layout first, then the ECO on its own.
-SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check
+SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check \
+  $(if $(filter switch,$(ECO)),base-check-demo)
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
