@@ -152,6 +152,26 @@ base-check-demo: $(STAMP_DIR)/base
 	grep -E '^(MISMATCH|base check)' $(LOG_DIR)/base_demo.log
 	! grep '^switch edit' $(LOG_DIR)/base_demo.log
 
+# The edit must stop before it connects anything when a tapped net runs on a held layer. The demo
+# holds M5, on which the write data bit's net runs, for that listing alone.
+.PHONY: switch-edit-demo
+switch-edit-demo: $(STAMP_DIR)/base
+	mkdir -p $(FLOW_DIR)/switch_edit_demo
+	if SWITCH_DEMO_HELD="M5 V4" BASE_DIR=$(BASE_PNR_DIR) PNR_DIR=$(FLOW_DIR)/switch_edit_demo REPORT_DIR=$(FLOW_DIR)/switch_edit_demo \
+	  $(RUN_STAGE) flow/switch_edit.tcl > $(LOG_DIR)/switch_edit_demo.log 2>&1; then \
+	  echo "the edit went on with a tapped net on a held layer"; exit 1; fi
+	grep '^Error: nets on held layers would be rewired' $(LOG_DIR)/switch_edit_demo.log
+	test ! -e $(FLOW_DIR)/switch_edit_demo/switch_edit.def
+
+# The splice must refuse wiring of a net that the ECO did not change. The demo hands it release
+# 1.3's routed DEF as the routing session's output, in which every net is wired.
+.PHONY: splice-demo
+splice-demo: $(STAMP_DIR)/switch_route
+	if python3 scripts/splice_routes.py --def $(PNR_DIR)/switch_edit.def --routed $(BASE_PNR_DIR)/final.def \
+	  --nets $(PNR_DIR)/switch_nets.txt --out $(PNR_DIR)/splice_demo.def > $(LOG_DIR)/splice_demo.log 2>&1; then \
+	  echo "the splice took wiring of nets that did not change"; exit 1; fi
+	grep 'wired nets that did not change' $(LOG_DIR)/splice_demo.log
+
 # METAL-ONLY ECO
 # The edit connects spare cells on release 1.3's routed database and writes a DEF with the
 # changed nets unrouted. A scratch session routes those nets alone, every other net held as
@@ -528,7 +548,7 @@ drc-windows-demo: | $(COMPARE_DIR)
 # The four-state bench runs stand for the check that no control output is unknown after reset.
 # Release 1.3 is signed off on its own layout first, then the ECO on its own.
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check \
-  $(if $(filter switch,$(ECO)),base-check-demo)
+  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo)
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \

@@ -536,7 +536,9 @@ lappend moves [list [$chain_after findITerm SI] $pilot_off_n]
 
 # HELD LAYERS
 # Every existing net that gains or loses a pin is listed with the layers that it uses now,
-# before anything is connected, and none may touch a held layer.
+# before anything is connected, and none may touch a held layer. The check's demonstration
+# holds more layers here alone, after the taps are chosen.
+if {[info exists ::env(SWITCH_DEMO_HELD)]} { lappend eco_held_layers {*}$::env(SWITCH_DEMO_HELD) }
 set touched {}
 foreach step $plan {
   lassign $step inst function connections
