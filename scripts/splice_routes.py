@@ -35,6 +35,29 @@ def pins(lines):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", " ".join(lines).split("+")[0]))
 
 
+def supply_pins_last(lines):
+    """PINS with the supply pins moved after the signal pins.
+
+    A database read from the DEF holds its pins in file order, and release 1.3's database holds
+    the supply pins last, since the power grid made them. Keeping that order keeps the abstract
+    written from the ECO's database equal to release 1.3's.
+    """
+    start = next(index for index, line in enumerate(lines) if re.match(r"^PINS \d+ ;", line))
+    end = lines.index("END PINS")
+    entries = []
+    entry = []
+    for line in lines[start + 1:end]:
+        entry.append(line)
+        if line.rstrip().endswith(";"):
+            entries.append(entry)
+            entry = []
+    if entry:
+        sys.exit("splice_routes: the PINS section ends inside an entry")
+    supply = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", " ".join(entry))]
+    signal = [entry for entry in entries if entry not in supply]
+    return lines[:start + 1] + [line for entry in signal + supply for line in entry] + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Splice the wiring of routed nets into a DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with the changed nets unrouted")
@@ -80,6 +103,7 @@ def main():
         else:
             out.append(base[index])
             index += 1
+    out = supply_pins_last(out)
     with open(args.out, "w") as file:
         file.write("\n".join(out))
     print(f"splice_routes: {len(replacement)} nets spliced into {args.out}")
