@@ -471,3 +471,71 @@ These weaknesses remain:
   data input of a few logic registers to a constant, which no path reaches,
   so the layout report checks instead that every logic register is
   clocked.
+
+Pilot check switch in release 1.4
+---------------------------------
+
+The switch (``CHECKS.pilot_off``, interface section Pilot check switch) is
+tested on the patched copy of the sources, which ``make ECO=switch`` and the
+ECO's sign-off configuration build from ``eco/``. The bench keeps twelve runs,
+so the new checks joined two existing ones.
+
+- ``regport`` reads ``CHECKS`` back after writes of all ones,
+  ``fffffffe``, 1, 2 and 0, so bit 0 holds and the other 31 bits read zero
+  and ignore writes.
+- ``pilot`` turns the check off for a third DMRS symbol in context 1's last
+  repetition and on again for the next. 42 of the case's 110 output beats
+  differ from those with the check left on, and all are compared bit-exact
+  with the model. A disabled context's beat and an out-of-range DMRS beat in
+  that symbol are still dropped.
+- ``pilot`` also finds the edge that starts a write's core cycle from a timed
+  ``CTX_CTRL`` write that enables a context inside a burst, as for the pilot
+  check. Against that edge it writes ``CHECKS`` both ways inside bursts and
+  checks the boundary beat (new value) and the beat before it (old value),
+  and a write in the cycle in which a pilot error is dropped.
+- ``pilot`` sets the switch, takes a register-port reset in traffic and reads
+  ``CHECKS`` in the first cycle after it (1), then takes a core reset in
+  traffic, reads ``CHECKS`` in the first cycle after it (0) and sees the next
+  pilot error dropped again.
+
+Seven planted faults are fault entries of the ECO's configuration, each a
+patch on the copy: the switch ignored, inverted, not cleared by the core
+reset, cleared by the register-port reset, read on the wrong bit, acting a
+cycle early and acting a cycle late. Each fails the bench. The core reset
+fault fails in the four-state simulator already on unknown values from the
+start, not on the read written for it, and in Verilator on that read.
+
+On the copy, lines and branches stay at 100%, the mutant draw catches 26 of
+30 and 20 of 20 in control logic, with the four survivors of release 1.0,
+and its one mutant on the switch's lines (the reset value inverted) is
+caught. Draws with seeds 2 to 4 caught every mutant on the switch's lines.
+The sign-off's equivalence and RTL checks pass on the ECO's netlist, in which
+the used spare flop ``spare_29_sdfh_1`` holds the RTL's ``u_table.pilot_off``
+under its spare name.
+
+The ECO's own checks were each seen to fail once on a bad input: the base
+check on a copy of release 1.3's DEF with one byte changed (the build
+stops before the edit), the edit's held-layer stop with M5 held for the
+listing, and the splice on a routed DEF in which every net is wired. CI's
+step for the copy failed without the bench patch (``regport`` read
+``00000001`` from ``0x803``) and with a case file left stale.
+
+These weaknesses remain:
+
+- The boundary edge is found from the table-write rule, so a design in which
+  table writes and ``CHECKS`` both take effect one beat late, or both early,
+  would pass. The only absolute check is that the meeting edge comes before
+  the write's edge.
+- A symbol judged partly each way is checked only through ``DROP_COUNT`` and
+  ``STATUS``, in single-context bursts, while the case turns the switch off
+  and on with the streams quiet.
+- A register-port reset during a ``CHECKS`` write in flight, and a core reset
+  that cuts pilot errors while the switch is set, are not tested.
+- The write in the cycle of a pilot error adds nothing on this RTL: that
+  error was accepted two edges before the write's edge, which the check one
+  edge before already covers.
+- The model has no reset. Its tests take a new model as a core reset, and the
+  register-port reset is not modelled.
+- The fault patches name files under ``build/``, a link, so ``patch`` applies
+  them by hand only from inside ``build/switch/src`` (``-p4``). The sign-off's
+  copy applies them as they are.
