@@ -15,3 +15,19 @@ tabora_rcb,setup_slack_ns,0.028177
 tabora_rcb,synth_cells,45881
 tabora_rcb,timed_endpoints,63770
 tabora_rcb,wire_length_um,387585
+tabora_rcb_switch,bench_cycles,67066
+tabora_rcb_switch,bench_estimate_latency_cycles,59
+tabora_rcb_switch,bench_re_per_cycle,2
+tabora_rcb_switch,cell_area_um2,10470.6
+tabora_rcb_switch,core_area_um2,29122.6
+tabora_rcb_switch,die_area_um2,30984.4
+tabora_rcb_switch,excepted_endpoints,7520
+tabora_rcb_switch,exceptions,26
+tabora_rcb_switch,hold_slack_ns,0.010361
+tabora_rcb_switch,max_delays_ns,3.8138
+tabora_rcb_switch,period_ns,0.8138
+tabora_rcb_switch,power_mw,66.4825
+tabora_rcb_switch,setup_slack_ns,0.028133
+tabora_rcb_switch,synth_cells,45859
+tabora_rcb_switch,timed_endpoints,63774
+tabora_rcb_switch,wire_length_um,387942
