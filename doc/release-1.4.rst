@@ -92,8 +92,9 @@ Open items
 ----------
 
 - The release run from a fresh clone and CI at the release commit have not been made.
-- The sign-off DRC and four seeded draws read 167 of the 315 windows, every window holding a
-  changed net or a used spare among them; 148 windows were not read.
+- The sign-off DRC and four seeded draws, all clean, read 170 of the 315 windows; 145 were not
+  read, among them 2 of the 14 windows that hold a changed net or a used spare
+  (``make drc-windows`` fails until a further seed reads them).
 - The new read path into read data bit 0 is the block's worst setup path, +28.1 ps at sign-off
   and +13.6 ps on the flow's extraction.
 - Scan capture and ATPG were not run. The macros' views are estimates (1.0 release note,

@@ -122,8 +122,9 @@ DRC
 
 The sign-off's own draw read 63 of the 315 windows and was clean. Seeded draws 1 to 4
 (``--only drc --seed N``, each with its own ``--out``) were clean too, and the five together
-read 167 of the 315 windows; 148 were never read. Every one of the 14 windows that hold a
-rerouted net or a used spare was read (``make drc-windows`` passes). The ECO's router session
+read 170 of the 315 windows; 145 were never read. Of the 14 windows that hold a rerouted net
+or a used spare, 12 were read and 2 were not (x1 y6 with ``clknet_leaf_43_clk``, x5 y6 with
+``_016985_`` and ``net1831``), so ``make drc-windows`` still fails: more seeds are needed. The ECO's router session
 reported no violation on the changed nets.
 
 Release bars
