@@ -36,6 +36,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 021  `Release 1.2`_                      sign-off      +27.6  0      +10.7  0         0    16753
 022  `First sign-off with spares`_       sign-off      +28.2  0      +10.4  0         0    17023
 023  `Release 1.3`_                      sign-off      +28.2  0      +10.4  0         0    17023
+024  `Pilot check switch ECO`_           sign-off      +28.1  0      +10.4  0         0    17023
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -61,3 +62,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Release 1.2: 021-release-1.2.rst
 .. _First sign-off with spares: 022-spares-first-signoff.rst
 .. _Release 1.3: 023-release-1.3.rst
+.. _Pilot check switch ECO: 024-switch-eco.rst

@@ -45,6 +45,10 @@ release 1.2's commit it builds release 1.1's layout first and then the ECO on it
 commit's README says. The documents that describe a release are those of a later commit, named
 in the Documents column; for release 1.3 they are those of this tree.
 
+Release 1.4 is not released yet. `make` builds release 1.3 from this tree; `make TARGET
+ECO=switch` builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and
+makes the metal-only ECO on the rebuilt layout, and `make signoff` signs off both.
+
 | Release | Built and signed off | Run | Documents | What it is |
 |---|---|---|---|---|
 | 1.0 | `0379050` | 012 | `54998c6` | first release |
@@ -119,6 +123,15 @@ Release 1.0 drew 101.48 mW on the same workload (run 012), and the specification
 Power gives it by unit.
 
 ## Status
+
+**Release 1.4 (pilot check switch, metal-only ECO on release 1.3) is a signed-off candidate,
+not a release.** Run 024, from the working tree of `b2f3350` with an empty build folder, gave
+SIGNOFF PASS on `signoff/tabora_rcb.toml` and `signoff/tabora_rcb_switch.toml`, every project
+check passed on the ECO layout, and `signoff run --release` passed on both with nothing open.
+Still open: the release run from a fresh clone and CI at its commit, and two DRC windows that
+hold changed nets and were not read (170 of 315 read). The run 024 record and the Tabora-RCB
+1.4 release note give the figures, masks and digests; `doc/layout_switch.png` and
+`doc/layout_switch_closeup.png` mark the used spares.
 
 **Released as 1.3 and signed off.** Run 023 gave SIGNOFF PASS from a clean checkout of commit
 `e5646a6` with `signoff/tabora_rcb.toml`, and `signoff run --release` passed with nothing
