@@ -91,6 +91,51 @@ which the top should know:
   load in the model. Input hold read through the model is up to 3 ps
   optimistic. The block's hand-off margin below covers it.
 
+Release 1.4 candidate: pilot check switch
+-----------------------------------------
+
+Figures from run 024. Release 1.4 is a metal-only ECO on release 1.3: wafers of 1.3's base
+layers take it, and only the masks M1 to M5 and V1 to V4 are new (Tabora-RCB 1.4 release note).
+
+Firmware: word ``0x803`` is now ``CHECKS``. Bit 0 ``pilot_off`` (read/write, 0 after a core
+reset, kept through a register-port reset) turns the pilot check off; the other bits read as
+zero and ignore writes. In releases 1.2 and 1.3 the word is unmapped. Firmware that must run on
+both can write 0 and read it back: only 1.4 returns the written bit 0.
+
+Views against release 1.3:
+
+==========================  ==================================================
+View                        Release 1.4 against release 1.3
+==========================  ==================================================
+abstract                    unchanged, byte for byte (``6f7f98c2...``)
+GDS                         new M1 to M5 and V1 to V4; base layers and M6 to M9
+                            unchanged
+netlists                    11 spare cells connected, one spare flop in chain 6
+timing models, constraints  new; port timing within 0.5 ps of 1.3's
+parasitics                  new on the 31 changed nets
+clock insertion table       new; means within 0.03 ps of 1.3's
+==========================  ==================================================
+
+Worst slack of each port group on the flow's extraction (``scripts/compare_views.py`` on the
+views checks of release 1.3 and the ECO in run 024), change from 1.3 in brackets, ps. Groups
+not listed changed by less than 0.05 ps at every corner.
+
+================  =====  ================  ================  ================
+Port group        Check  Slow              Typical           Fast
+================  =====  ================  ================  ================
+stream inputs     hold   61.8 (-0.1)       34.3 (+0.0)       17.2 (+0.0)
+s_axis_tready     setup  63.2 (-0.2)       198.9 (-0.1)      267.5 (-0.1)
+stream outputs    setup  134.6 (-0.2)      244.1 (-0.1)      298.0 (-0.1)
+register outputs  hold   121.6 (+0.1)      78.2 (+0.1)       53.3 (+0.1)
+resets            setup  377.2 (-0.1)      417.6 (-0.1)      439.4 (-0.0)
+scan inputs       hold   72.3 (-0.0)       46.9 (-0.3)       25.1 (+0.0)
+scan outputs      setup  179.9 (-0.5)      283.5 (-0.3)      331.9 (-0.2)
+================  =====  ================  ================  ================
+
+The views check compared all 332 ports at each corner within 0.84 ps of the routed block's own
+timing. A top that took release 1.3's views needs no rebalancing for 1.4, but must take the new
+GDS, netlists and models and repeat its DRC and LVS.
+
 Size and pins
 -------------
 
