@@ -5,8 +5,8 @@ Pilot check switch as a metal-only ECO
 (documents uncommitted, no source or script changed since) with an empty build folder, 40 minutes
 35 seconds from synthesis of release 1.3 to the ECO's last project check. It rebuilt release 1.3,
 found its final DEF, netlist and GDS equal to the 1.3 release note's digests, ran the ECO, and
-signed off both configurations. It is not the release run: release 1.4 still needs one from a
-fresh clone (README, section Status).
+signed off both configurations. It is not the release run; run 025, from a fresh clone, is (Release
+1.4).
 
 ::
 
@@ -124,7 +124,8 @@ The sign-off's own draw read 63 of the 315 windows and was clean. Seeded draws 1
 (``--only drc --seed N``, each with its own ``--out``) were clean too, and the five together
 read 170 of the 315 windows; 145 were never read. Of the 14 windows that hold a rerouted net
 or a used spare, 12 were read and 2 were not (x1 y6 with ``clknet_leaf_43_clk``, x5 y6 with
-``_016985_`` and ``net1831``), so ``make drc-windows`` still fails: more seeds are needed. The ECO's router session
+``_016985_`` and ``net1831``), so ``make drc-windows`` still fails: more seeds are needed. Run 025 ran them (Release 1.4,
+DRC draws). The ECO's router session
 reported no violation on the changed nets.
 
 Release bars

@@ -8,7 +8,7 @@ run. Area is the cell and macro area in um2. DRC counts the router's violations,
 sign-off DRC markers where sign-off ran. Runs 013, 014, 015 and 017 ran only some of the
 sign-off checks, which their records name. From run 020 on, a row may be release 1.2's ECO,
 judged by its own configuration, and its record says which layout it is. From run 022 on, the
-layout carries spare cells.
+layout carries spare cells, and from run 024 on a row may be release 1.4's metal-only ECO.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -37,6 +37,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 022  `First sign-off with spares`_       sign-off      +28.2  0      +10.4  0         0    17023
 023  `Release 1.3`_                      sign-off      +28.2  0      +10.4  0         0    17023
 024  `Pilot check switch ECO`_           sign-off      +28.1  0      +10.4  0         0    17023
+025  `Release 1.4`_                      sign-off      +28.1  0      +10.4  0         0    17023
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -63,3 +64,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _First sign-off with spares: 022-spares-first-signoff.rst
 .. _Release 1.3: 023-release-1.3.rst
 .. _Pilot check switch ECO: 024-switch-eco.rst
+.. _Release 1.4: 025-release-1.4.rst
