@@ -91,11 +91,13 @@ which the top should know:
   load in the model. Input hold read through the model is up to 3 ps
   optimistic. The block's hand-off margin below covers it.
 
-Release 1.4 candidate: pilot check switch
------------------------------------------
+Release 1.4: pilot check switch
+-------------------------------
 
-Figures from run 024. Release 1.4 is a metal-only ECO on release 1.3: wafers of 1.3's base
-layers take it, and only the masks M1 to M5 and V1 to V4 are new (Tabora-RCB 1.4 release note).
+Figures from run 024. Run 025, the release run, rebuilt the same layout, LEF and GDS byte for
+byte, and the port-group table below came out the same from its views checks, figure for figure.
+Release 1.4 is a metal-only ECO on release 1.3: wafers of 1.3's base layers take it, and only
+the masks M1 to M5 and V1 to V4 are new (Tabora-RCB 1.4 release note).
 
 Firmware: word ``0x803`` is now ``CHECKS``. Bit 0 ``pilot_off`` (read/write, 0 after a core
 reset, kept through a register-port reset) turns the pilot check off; the other bits read as

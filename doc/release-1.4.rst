@@ -3,10 +3,11 @@ Tabora-RCB 1.4 release note
 
 Release 1.4 adds a switch for the pilot check, ``CHECKS.pilot_off`` at word ``0x803``, as a
 change of the metal and via layers alone on release 1.3's delivered layout, using its spare
-cells, so that wafers of release 1.3's base layers can take it. Figures are from run 024 (a
-working-tree build from an empty build folder, with ``signoff run --release`` passing on both
-configurations). The release run from a fresh clone has not been made yet (README, section
-Status), so this note describes a release candidate.
+cells, so that wafers of release 1.3's base layers can take it. It was built and signed off
+from commit ``0228a16`` in run 025, a fresh clone with an empty build folder, with ``signoff run
+--release`` passing on both configurations. Run 024, the working-tree build before it, gave the
+same final DEF, netlist, GDS and LEF byte for byte; its record holds the ECO's decisions and the figures against release
+1.3.
 
 What changed
 ------------
@@ -67,7 +68,7 @@ Delivered 1.4
 -------------
 
 ``build/switch/flow/pnr/final.def``, ``build/switch/flow/pnr/final.v`` and
-``build/switch/flow/views/tabora_rcb.gds`` from run 024:
+``build/switch/flow/views/tabora_rcb.gds`` from run 025, equal to run 024's:
 
 =============  ====================================================================
 File           SHA-256
@@ -83,18 +84,18 @@ The LEF is byte for byte release 1.3's.
 Targets and results
 -------------------
 
-Run 024, release 1.3 from the same build. Setup +28.1 ps (SS) and hold +10.4 ps (FF) at
+Run 025, release 1.3 from the same build. Setup +28.1 ps (SS) and hold +10.4 ps (FF) at
 sign-off, port hold 17.2 ps, loop +53.1 and +13.1 ps, 66.48 mW on the workload (at most 80 mW),
 static drop 0.50%, SLVT share 3.3%, planted faults of the switch 7 of 7, mutants 26 of 30 and
-20 of 20. The run record holds the full before-and-after table.
+20 of 20. The run 024 record holds the full before-and-after table, and run 025 repeated its
+figures.
 
 Open items
 ----------
 
-- The release run from a fresh clone and CI at the release commit have not been made.
-- The sign-off DRC and four seeded draws, all clean, read 170 of the 315 windows; 145 were not
-  read, among them 2 of the 14 windows that hold a changed net or a used spare
-  (``make drc-windows`` fails until a further seed reads them).
+- DRC: the sign-off draw and 25 seeded draws, all clean, read 242 of the 315 windows of
+  10 um, among them all 14 windows that hold a changed net or a used spare (run 025 record,
+  DRC draws); 73 windows were never read.
 - The new read path into read data bit 0 is the block's worst setup path, +28.1 ps at sign-off
   and +13.6 ps on the flow's extraction.
 - Scan capture and ATPG were not run. The macros' views are estimates (1.0 release note,

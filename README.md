@@ -43,11 +43,11 @@ Each release builds from the commit that was signed off with `make signoff`, whi
 every stage from a clean checkout and runs the sign-off and the project's own checks. At
 release 1.2's commit it builds release 1.1's layout first and then the ECO on it, as that
 commit's README says. The documents that describe a release are those of a later commit, named
-in the Documents column; for release 1.3 they are those of this tree.
+in the Documents column; for releases 1.3 and 1.4 they are those of this tree.
 
-Release 1.4 is not released yet. `make` builds release 1.3 from this tree; `make TARGET
-ECO=switch` builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and
-makes the metal-only ECO on the rebuilt layout, and `make signoff` signs off both.
+From release 1.4's commit and this tree, `make` builds release 1.3; `make TARGET ECO=switch`
+builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and makes the
+metal-only ECO on the rebuilt layout, which is release 1.4; and `make signoff` signs off both.
 
 | Release | Built and signed off | Run | Documents | What it is |
 |---|---|---|---|---|
@@ -55,85 +55,101 @@ makes the metal-only ECO on the rebuilt layout, and `make signoff` signs off bot
 | 1.1 | `76cc326` | 019 | `05fd9b5` | power recovery by clock gating, 66.3 mW from 101.5 mW |
 | 1.2 | `3604c20` | 021 | `77f2746` | pilot check as a functional ECO on release 1.1's routed database |
 | 1.3 | `e5646a6` | 023 | this tree | new base layout of release 1.2's function, with spare cells |
+| 1.4 | `0228a16` | 025 | this tree | pilot check switch as a metal-only ECO on release 1.3, with its spare cells |
 
-The release notes in `doc/` (Tabora-RCB 1.0, 1.1, 1.2 and 1.3 release notes) say what each
-holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which a
-later metal-only ECO must match before it starts.
+The release notes in `doc/` (Tabora-RCB 1.0, 1.1, 1.2, 1.3 and 1.4 release notes) say what each
+holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which
+the metal-only ECO of release 1.4 matches before it starts; the 1.4 release note gives release
+1.4's digests and the masks that changed.
 
 ## Targets and results
 
-Figures are from run 023 (Runs, Release 1.3): `make signoff RUN=023` in a fresh clone of commit
-`e5646a6` with an empty build folder, which gave SIGNOFF PASS, followed by `signoff run
---release`, which passed with nothing open. Paths through the macros rest on their typical-only
+Figures are release 1.4's, from run 025 (Runs, Release 1.4): `make signoff RUN=025` in a fresh
+clone of commit `0228a16` with an empty build folder, which rebuilt release 1.3, made the
+metal-only ECO and gave SIGNOFF PASS on both, followed by `signoff run --release` on both, which
+passed with nothing open. Release 1.3's own figures, from the same run, equal run 023's; the
+run 024 record sets the two releases side by side, and run 025 repeated its figures. Paths through the macros rest on their typical-only
 timing views and are estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +28.2 ps | run 023 |
-| Hold, FF (and SS, TT) | slack at least 0, 10 ps kept inside the block | +10.4 ps (FF) | run 023 |
-| Hold at the ports, FF | at least 8 ps (hand-off margin) | +17.2 ps in the layout report | run 023, layout report |
-| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 023 |
-| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation | run 023, scan shift check |
-| Context register file loop | single cycle, no exception, slack at least 0 | setup +53.1 ps (SS), hold +13.1 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 023 |
-| Control outputs after reset | never unknown in four-state simulation | none unknown in all twelve runs, on the RTL and on the routed netlist | `make sim`, `make sim-netlist`, run 023 |
-| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 023 |
-| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 023 |
-| Size | about 50,000 cells | 45,881 after synthesis | run 023 |
-| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 023 |
-| Utilization | 54% at the start | 52.9% at floorplan, 58.0% routed | run 023 |
-| SLVT share | at most 35% of cells | 3.3% of 61,239 cells (3.4% of the logic cells alone) | threshold report, run 023 |
-| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used | run 023 |
-| Static IR drop | at most 3% per rail | 0.50% (VDD), 0.48% (VSS) | run 023 |
-| Clock slew at TT | at most 60 ps | 35.8 ps | run 023 |
-| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 023 |
-| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 023 |
-| Power on the workload | at most 80 mW (release 1.1) | 66.5 mW, of which macros are an estimate | run 023 |
-| Spare cells | a group of release 1.2's change, about 2% of the cells, on a grid over the standard-cell area | 46 groups of 27 cells, 1,242 cells (2.0%), 150.2 um2, 0.63 uW | floorplan and chain check, run 023 |
-| Function against release 1.2 | unchanged | the same sources as release 1.2's patched copy, file by file; all twelve bench runs and seven planted faults | run 023 |
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1228.8 MHz (813.8 ps) | setup slack +28.1 ps, on the `CHECKS` read path | run 025 |
+| Hold, FF (and SS, TT) | slack at least 0, 10 ps kept inside the block | +10.4 ps (FF) | run 025 |
+| Hold at the ports, FF | at least 8 ps (hand-off margin) | +17.2 ps in the layout report | run 025, layout report |
+| Register port clock | 200 MHz, 2.5 ns each way | met in both modes | run 025 |
+| Scan shift | 100 MHz, full scan | met; 8 chains shift in simulation, the used spare flop in chain 6 | run 025, scan shift check |
+| Context register file loop | single cycle, no exception, slack at least 0 | setup +53.1 ps (SS), hold +13.1 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 025 |
+| Control outputs after reset | never unknown in four-state simulation | none unknown in all twelve runs, on the patched RTL and on the ECO netlist | `make sim ECO=switch`, `make sim-netlist ECO=switch`, run 025 |
+| Estimate hold | at most 64 cycles | 59 cycles | bench `workload`, run 025 |
+| Throughput | 2 RE per cycle | 2.000 | bench `workload`, run 025 |
+| Size | about 50,000 cells | 45,881 after synthesis of release 1.3; the ECO adds no cell | run 025 |
+| Die area | at most 30,985 um2 (frozen outline) | 30,984.4 um2 | run 025 |
+| Utilization | 54% at the start | 52.9% at floorplan, 58.0% routed (release 1.3's) | run 025 |
+| SLVT share | at most 35% of cells | 3.3% of 61,239 cells (3.4% of the logic cells alone) | threshold report, run 025 |
+| Signal layers | M1 to M7, power on M8 and M9 | M2 to M7 used; the ECO changed M1 to M5 and V1 to V4 only | run 025 |
+| Static IR drop | at most 3% per rail | 0.50% (VDD), 0.48% (VSS) | run 025 |
+| Clock slew at TT | at most 60 ps | 35.8 ps | run 025 |
+| DRC, LVS | clean | no marker beyond the stock rules on the sampled windows, LVS clean | run 025 |
+| Hand-off views | match the block's timing | every port within 0.9 ps at each corner | views check, run 025 |
+| Power on the workload | at most 80 mW (release 1.1) | 66.5 mW, of which macros are an estimate | run 025 |
+| Spare cells | a group of release 1.2's change, about 2% of the cells, on a grid over the standard-cell area | 46 groups of 27 cells, 1,242 cells; 11 used by release 1.4, 1,231 left | floorplan and chain check, run 025 |
+| Metal-only change | base layers, cells and clock tree held | 0 cells added, removed, moved or resized; 31 nets routed again (ceiling 31); M6 to M9 and V5 to V8 unchanged | sign-off frozen and goals items, run 025 |
+| Function against release 1.3 | release 1.3's with the `CHECKS` register | all twelve bench runs on the patched copy, bit-exact against the model; seven planted faults of the switch each fail the bench | run 025 |
 
 The workload's power by unit, from the sign-off's instance power report
 (`scripts/power_by_unit.py`, with the specification's section Power saying how
 cells are counted). The macros' own figures are those of their timing views,
 and the counted figure is the one that the specification adds for each macro.
-The 1,242 spare cells draw 0.63 uW, all of it leakage.
+In release 1.3 the 1,242 spare cells draw 0.63 uW, all of it leakage; in release 1.4 they draw
+2.12 uW, of it 0.63 uW leakage, the rest in the 11 spares that the ECO connected.
 
-| Unit | Run 019, release 1.1 (mW) | Run 021, release 1.2 (mW) | Run 023, release 1.3 (mW) |
-|---|---:|---:|---:|
-| `u_in` | 1.11 | 1.11 | 1.14 |
-| `u_table` | 0.11 | 0.11 | 0.11 |
-| `u_phasor` | 0.82 | 0.82 | 0.80 |
-| `u_cmul` | 3.00 | 3.00 | 3.03 |
-| `u_corr` | 0.35 | 0.35 | 0.34 |
-| `u_drift` | 0.32 | 0.32 | 0.32 |
-| `u_acc0` | 1.49 | 1.49 | 1.55 |
-| `u_acc1` | 1.47 | 1.47 | 1.46 |
-| `u_out` | 1.08 | 1.08 | 1.06 |
-| `u_regport` | 0.01 | 0.01 | 0.01 |
-| `tabora_rcb` | 0.92 | 0.92 | 1.03 |
-| spare cells | | | 0.00 |
-| clock tree | 3.23 | 3.23 | 3.27 |
-| standard cells, rows above | 13.93 | 13.94 | 14.13 |
-| accumulation banks, timing views | 5.71 | 5.71 | 5.71 |
-| reference store, timing views | 0.39 | 0.39 | 0.39 |
-| register file, timing views | 0.26 | 0.26 | 0.26 |
-| macros, counted figure | 46.00 | 46.00 | 46.00 |
-| total | 66.28 | 66.29 | 66.48 |
+| Unit | Run 019, release 1.1 (mW) | Run 021, release 1.2 (mW) | Run 023, release 1.3 (mW) | Run 025, release 1.4 (mW) |
+|---|---:|---:|---:|---:|
+| `u_in` | 1.11 | 1.11 | 1.14 | 1.14 |
+| `u_table` | 0.11 | 0.11 | 0.11 | 0.11 |
+| `u_phasor` | 0.82 | 0.82 | 0.80 | 0.80 |
+| `u_cmul` | 3.00 | 3.00 | 3.03 | 3.03 |
+| `u_corr` | 0.35 | 0.35 | 0.34 | 0.34 |
+| `u_drift` | 0.32 | 0.32 | 0.32 | 0.32 |
+| `u_acc0` | 1.49 | 1.49 | 1.55 | 1.55 |
+| `u_acc1` | 1.47 | 1.47 | 1.46 | 1.46 |
+| `u_out` | 1.08 | 1.08 | 1.06 | 1.06 |
+| `u_regport` | 0.01 | 0.01 | 0.01 | 0.01 |
+| `tabora_rcb` | 0.92 | 0.92 | 1.03 | 1.03 |
+| spare cells | | | 0.00 | 0.00 |
+| clock tree | 3.23 | 3.23 | 3.27 | 3.27 |
+| standard cells, rows above | 13.93 | 13.94 | 14.13 | 14.13 |
+| accumulation banks, timing views | 5.71 | 5.71 | 5.71 | 5.71 |
+| reference store, timing views | 0.39 | 0.39 | 0.39 | 0.39 |
+| register file, timing views | 0.26 | 0.26 | 0.26 | 0.26 |
+| macros, counted figure | 46.00 | 46.00 | 46.00 | 46.00 |
+| total | 66.28 | 66.29 | 66.48 | 66.48 |
 
 Release 1.0 drew 101.48 mW on the same workload (run 012), and the specification's section
 Power gives it by unit.
 
 ## Status
 
-**Release 1.4 (pilot check switch, metal-only ECO on release 1.3) is a signed-off candidate,
-not a release.** Run 024, from the working tree of `b2f3350` with an empty build folder, gave
-SIGNOFF PASS on `signoff/tabora_rcb.toml` and `signoff/tabora_rcb_switch.toml`, every project
-check passed on the ECO layout, and `signoff run --release` passed on both with nothing open.
-Still open: the release run from a fresh clone and CI at its commit, and two DRC windows that
-hold changed nets and were not read (170 of 315 read). The run 024 record and the Tabora-RCB
-1.4 release note give the figures, masks and digests; `doc/layout_switch.png` and
-`doc/layout_switch_closeup.png` mark the used spares.
+**Released as 1.4 and signed off.** Run 025 gave SIGNOFF PASS from a clean checkout of commit
+`0228a16` on `signoff/tabora_rcb.toml` (release 1.3, rebuilt to the digests of its release
+note) and on `signoff/tabora_rcb_switch.toml` (release 1.4, the metal-only ECO), and `signoff
+run --release` passed on both with nothing open. Every project check passed on the ECO layout,
+and CI passed at that commit. Release 1.4 adds the `CHECKS` register with `pilot_off`, which
+turns the pilot check off, in the layers M1 to M5 and V1 to V4 alone, using 11 of release
+1.3's spare cells; wafers of release 1.3's base layers take it. The Tabora-RCB 1.4 release note
+gives the masks, spares and digests, the run 024 record the figures against release 1.3, and `doc/layout_switch.png` and `doc/layout_switch_closeup.png` mark the used spares.
 
-**Released as 1.3 and signed off.** Run 023 gave SIGNOFF PASS from a clean checkout of commit
+- The new read path from `address_q` into read data bit 0 is the block's worst setup path,
+  +28.1 ps at sign-off and +13.6 ps on the flow's extraction, and it now also leads the shift
+  mode (+73.7 ps in release 1.3).
+- The model has no reset; the switch's weaknesses that the bench leaves are listed in the
+  Tabora-RCB verification note's section on the switch. The planted faults of the switch apply by
+  hand only to the patched copy (`build/switch/src`, with `patch -p4`).
+- The sign-off DRC and 25 seeded draws on release 1.4's layout were clean (run 025). Together
+  they read 242 of the 315 windows, among them all 14 that hold a rerouted net or a used spare
+  (`make drc-windows` passes); 73 windows were never read, so the whole die was not checked.
+
+**Release 1.3, signed off.** Run 023 gave SIGNOFF PASS from a clean checkout of commit
 `e5646a6` with `signoff/tabora_rcb.toml`, and `signoff run --release` passed with nothing
 open. The project's own checks passed on the same layout: the loop report at both corners,
 scan shift, the four-state bench runs on the RTL and on the routed netlist, the threshold
@@ -155,8 +171,9 @@ changed from 1.2, and the earlier release notes what those releases hold and res
 - Against release 1.2 the clock insertion moved by 5.7 to 6.4 ps (later) on `clk` and by 12.0 to
   19.8 ps (earlier) on `cfg_clk`, and the port slacks by up to 167 ps at `s_axis_tready`; the
   Tabora-RCB integration notes give each port group and corner, and the top rebalances to them.
-- Spare cells are unused today (`flow/spares_used.txt` lists none). A metal-only ECO that uses
-  them must first match the digests in the 1.3 release note.
+- Release 1.3's own layout uses no spare cell (`flow/spares_used.txt` lists none). Release 1.4
+  uses 11, listed with their functions in `eco/spares_used.txt`; a later metal-only ECO starts
+  from release 1.4's layout and takes spares from the 1,231 left.
 - `signoff/pending` is empty, and the bench lists no open item. The sign-off's cell figure of
   100,000 is twice the size estimate on purpose, and the specification's section Parameters and
   sizes says what it bounds.
