@@ -95,6 +95,10 @@ def cell_model(name, cell):
             branches.append(f"if (preset) {state} <= 1'b1;")
         branches.append(f"{state} <= {expression(ff['next_state'])};")
         lines.append(f"  always @({' or '.join(events)}) {' else '.join(branches)}")
+        # Releasing one of two asserted asynchronous pins hands the state to the other.
+        if "clear" in ff and "preset" in ff:
+            lines.append(f"  always @(negedge clear) if (preset) {state} <= 1'b1;")
+            lines.append(f"  always @(negedge preset) if (clear) {state} <= 1'b0;")
         for pin in ports:
             if pins[pin]["direction"] == "output":
                 lines.append(f"  assign {pin} = {expression(pins[pin]['function'])};")
