@@ -27,6 +27,7 @@ CONSTANT_NAMES = {"1'b0": "CONST:0", "1'b1": "CONST:1"}
 
 # Downstream of a clock or scan enable net
 CHAIN, RESET, MACRO = 1, 2, 4
+FLOP_ENABLE, GATE_ENABLE = 1, 2
 
 
 def canonical(name):
@@ -691,11 +692,11 @@ class Builder:
             for index, pin in design.loads[net]:
                 role = self.kind_of[index]
                 if role == "flop" and index in chain_flops and pin == self.scan_pins[index][0]:
-                    value = 1
+                    value |= FLOP_ENABLE
                 elif role == "clock_gate" and pin == self.kind(index).cell.clock_gate["test_pin"]:
                     gate_output = self.pin_nets[index].get(self.kind(index).cell.clock_gate["output"])
                     if flags.get(gate_output, 0) & CHAIN:
-                        value = 1
+                        value |= GATE_ENABLE
                 elif role == "buffer":
                     output, following = self.output_net(index)
                     value |= enable_flags.get(following, 0)
@@ -1035,14 +1036,19 @@ class Builder:
                 return "DI", "-", "scan path"
             if pin == enable and value == 1 - level:
                 return "DI", "-", "scan enable"
+        # A clock gate's test enable stuck inactive shows only in a shift cycle in which its
+        # functional enable is low, which the chain test need not give, so it is left out of DI.
         if role == "clock_gate" and pin == kind.cell.clock_gate["test_pin"]:
             gate_output = self.pin_nets[index].get(kind.cell.clock_gate["output"])
             if self.clock_flags.get(gate_output, 0) & CHAIN and net in self.enable_net and value == self.enable_net[net]:
-                return "DI", "-", "scan enable"
+                return "AU", "gate-test-enable", "scan enable"
         if role == "buffer" and net in self.enable_net:
             output, output_net = self.output_net(index)
-            if output_net is not None and self.enable_flags.get(output_net) and value == self.enable_net[net]:
+            flags = self.enable_flags.get(output_net, 0) if output_net is not None else 0
+            if flags & FLOP_ENABLE and value == self.enable_net[net]:
                 return "DI", "-", "scan enable"
+            if flags & GATE_ENABLE and value == self.enable_net[net]:
+                return "AU", "gate-test-enable", "scan enable"
         return None, None, None
 
     def clock_class(self, flags):

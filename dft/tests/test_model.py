@@ -239,7 +239,7 @@ def test_preclasses(two_domains):
         ("u_core.u_gate", "CLK", 1): ("DI", "-"), ("u_core.u_gate", "GCLK", 0): ("DI", "-"),
         ("u_core.a_q[2]", "CLK", 0): ("DI", "-"),
         # functional enable goes to the ATPG, scan enable stuck at 0 is found by the chain test
-        ("u_core.u_gate", "ENA", 0): ("-", "-"), ("u_core.u_gate", "SE", 0): ("DI", "-"),
+        ("u_core.u_gate", "ENA", 0): ("-", "-"), ("u_core.u_gate", "SE", 0): ("AU", "gate-test-enable"),
         ("u_core.u_gate", "SE", 1): ("-", "-"),
         ("se_buffer", "Y", 0): ("DI", "-"), ("se_buffer", "A", 1): ("-", "-"),
         ("u_core.a_q[1]", "SE", 0): ("DI", "-"), ("u_core.a_q[1]", "SE", 1): ("-", "-"),
@@ -267,9 +267,9 @@ def test_preclasses(two_domains):
     for key, (label, cause) in expected.items():
         assert (faults[key]["class"], faults[key]["cause"]) == (label, cause), key
     counts = collections.Counter((fault["class"], fault["cause"]) for fault in faults.values())
-    # DI: 12 clock tree, 5 on the core gate, 2 scan enable buffer, 42 on the six chain flops, 12 scan path
-    assert counts == {("-", "-"): 121, ("DI", "-"): 73, ("AU", "macro-input"): 18, ("AU", "macro-clock"): 4,
-                      ("AU", "non-scan-clock"): 4, ("UU", "-"): 26}
+    # DI: 12 clock tree, 4 on the core gate, 2 scan enable buffer, 42 on the six chain flops, 12 scan path
+    assert counts == {("-", "-"): 121, ("DI", "-"): 72, ("AU", "gate-test-enable"): 1, ("AU", "macro-input"): 18,
+                      ("AU", "macro-clock"): 4, ("AU", "non-scan-clock"): 4, ("UU", "-"): 26}
 
 
 def test_equivalence(two_domains):
