@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import faultsim  # noqa: E402
 from faultsim import OBSERVE_ALL, OBSERVE_INTERNAL, OBSERVE_PORTS  # noqa: E402
+from shift import EnableProof, read_chain_table  # noqa: E402
 
 MASK = (1 << 64) - 1
 CLASS_ORDER = ("DT", "UD", "AU", "ND")
@@ -577,6 +578,7 @@ def main(argv=None):
     parser.add_argument("--merge-window", type=int, default=1000)
     parser.add_argument("--no-top-up", dest="top_up", action="store_false")
     parser.add_argument("--solver", default="m22")
+    parser.add_argument("--chains", help="chain table, for the chain test's proofs")
     parser.add_argument("--build")
     parser.add_argument("--log", action="store_true")
     args = parser.parse_args(argv)
@@ -592,6 +594,16 @@ def main(argv=None):
     simulator = faultsim.Simulator(model, faults, threads=args.threads, folder=args.build)
     log("read %d nets, %d gates, %d sources, %d faults"
         % (len(model.net_names), len(model.gates), len(model.sources), len(faults)))
+
+    # CHAIN TEST PROOFS
+    shift_targets = [f.id for f in faults if f.rep == f.id and f.cls == "DI" and f.cause == "scan-enable"]
+    shift_proven = set()
+    if shift_targets:
+        if not args.chains:
+            raise SystemExit("scan enable faults need the chain table (--chains)")
+        proof = EnableProof(model, simulator, read_chain_table(args.chains))
+        shift_proven = proof.prove(faults, shift_targets)
+    log("chain test: %d of %d scan enable faults shown detected" % (len(shift_proven), len(shift_targets)))
 
     rng = SplitMix(args.seed)
     template, fixed = design.template("internal")
@@ -725,7 +737,9 @@ def main(argv=None):
     first = dict(zip(simulated, simulator.simulate(final, simulated)))
     classes = {}
     for fault in faults:
-        if fault.cls == "DI":
+        if fault.cls == "DI" and fault.cause == "scan-enable" and fault.rep not in shift_proven:
+            classes[fault.id] = ("AU", "AU", "shift-only", "-")
+        elif fault.cls == "DI":
             classes[fault.id] = ("DT", "DI", "-", "chain")
         elif fault.cls == "UU":
             classes[fault.id] = ("UD", "UU", "-", "-")
@@ -858,6 +872,7 @@ def main(argv=None):
     lines.append("random_stop %d" % args.random_stop)
     lines.append("solver %s" % args.solver)
     lines.append("merge_window %d" % args.merge_window)
+    lines.append("chain_test_scan_enable_proven %d of %d" % (len(shift_proven), len(shift_targets)))
     lines.append("top_up %s" % ("yes" if args.top_up else "no"))
     lines.append("cpu_seconds %.1f" % cpu)
     lines.append("wall_seconds %.1f" % wall)

@@ -432,6 +432,27 @@ void fs_expect(void* handle, int count, const char* patterns, int kinds, char* o
 }
 
 // Net values of one pattern.
+// Values of chosen nets, a list of its own for each pattern, 64 patterns a pass
+void fs_probe(void* handle, int count, const char* patterns, int probes, const int* nets, char* out) {
+    Simulator* sim = (Simulator*)handle;
+    sim->good_one.assign(sim->nets, 0);
+    sim->good_zero.assign(sim->nets, 0);
+    for (int base = 0; base < count; base += 64) {
+        int lanes_used = std::min(64, count - base);
+        load_sources(*sim, patterns, base, lanes_used);
+        simulate_good(*sim);
+        for (int lane = 0; lane < lanes_used; lane++)
+            for (int p = 0; p < probes; p++) {
+                size_t slot = (size_t)(base + lane) * probes + p;
+                int net = nets[slot];
+                char c = 'X';
+                if (net >= 0 && (sim->good_one[net] >> lane & 1)) c = '1';
+                else if (net >= 0 && (sim->good_zero[net] >> lane & 1)) c = '0';
+                out[slot] = c;
+            }
+    }
+}
+
 void fs_net_values(void* handle, const char* pattern, char* out) {
     Simulator* sim = (Simulator*)handle;
     sim->good_one.assign(sim->nets, 0);

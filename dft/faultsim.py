@@ -196,6 +196,8 @@ def load_library(folder=None, source=SOURCE):
     library.fs_expect.argtypes = [pointer, ctypes.c_int, ctypes.c_char_p, ctypes.c_int,
                                   ctypes.c_char_p]
     library.fs_net_values.argtypes = [pointer, ctypes.c_char_p, ctypes.c_char_p]
+    library.fs_probe.argtypes = [pointer, ctypes.c_int, ctypes.c_char_p, ctypes.c_int, ints,
+                                 ctypes.c_char_p]
     library.fs_blocked.restype = ctypes.c_int
     library.fs_blocked.argtypes = [pointer, ctypes.c_char_p, ctypes.c_int, ctypes.c_int]
     library.fs_evaluate.restype = ctypes.c_int
@@ -296,6 +298,20 @@ class Simulator:
             self.lib.fs_expect(self.handle, len(patterns), blob, kinds, out)
         raw = out.raw
         return [raw[p * count:(p + 1) * count] for p in range(len(patterns))]
+
+    def probe(self, patterns, nets):
+        """Values of the nets listed for each pattern, as one string of 0, 1 and X a pattern."""
+        probes = max(len(row) for row in nets) if nets else 0
+        if not patterns or not probes:
+            return [b""] * len(patterns)
+        flat = []
+        for row in nets:
+            flat.extend(list(row) + [-1] * (probes - len(row)))
+        out = ctypes.create_string_buffer(len(patterns) * probes)
+        blob = b"".join(bytes(pattern) for pattern in patterns)
+        self.lib.fs_probe(self.handle, len(patterns), blob, probes, int_array(flat), out)
+        raw = out.raw
+        return [raw[p * probes:p * probes + len(nets[p])] for p in range(len(patterns))]
 
     def net_values(self, pattern):
         out = ctypes.create_string_buffer(max(1, len(self.model.net_names)))

@@ -1035,7 +1035,7 @@ class Builder:
             if pin == scan:
                 return "DI", "-", "scan path"
             if pin == enable and value == 1 - level:
-                return "DI", "-", "scan enable"
+                return "DI", "scan-enable", "scan enable"
         # A clock gate's test enable stuck inactive shows only in a shift cycle in which its
         # functional enable is low, which the chain test need not give, so it is left out of DI.
         if role == "clock_gate" and pin == kind.cell.clock_gate["test_pin"]:
@@ -1046,7 +1046,7 @@ class Builder:
             output, output_net = self.output_net(index)
             flags = self.enable_flags.get(output_net, 0) if output_net is not None else 0
             if flags & FLOP_ENABLE and value == self.enable_net[net]:
-                return "DI", "-", "scan enable"
+                return "DI", "scan-enable", "scan enable"
             if flags & GATE_ENABLE and value == self.enable_net[net]:
                 return "AU", "gate-test-enable", "scan enable"
         return None, None, None

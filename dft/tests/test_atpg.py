@@ -417,8 +417,9 @@ def test_front_end_circuit(tmp_path, name):
         arguments += ["--macros", *modules[:-1]]
     assert front_end.main(arguments) == 0
     model_path, faults_path = str(out / "model.txt"), str(out / "faults.txt")
-    first = run_tool(tmp_path / "a", model_path, faults_path, threads=2)
-    second = run_tool(tmp_path / "b", model_path, faults_path, threads=2)
+    chain_table = ("--chains", str(out / "chains.txt"))
+    first = run_tool(tmp_path / "a", model_path, faults_path, threads=2, extra=chain_table)
+    second = run_tool(tmp_path / "b", model_path, faults_path, threads=2, extra=chain_table)
     assert first.text == second.text
     assert first.problems() == []
     assert first.coverage["sat_unconfirmed"] == "0"
@@ -428,7 +429,9 @@ def test_front_end_circuit(tmp_path, name):
     if len(free) <= 14:
         assert exhaustive_problems(first) == []
     for fault in first.faults:
-        if fault.cls in ("DI", "UU", "AU"):
+        if fault.cls == "DI" and fault.cause == "scan-enable":
+            assert first.classes[fault.id][1] in ("DI", "AU")
+        elif fault.cls in ("DI", "UU", "AU"):
             assert first.classes[fault.id][1] == {"DI": "DI", "UU": "UU", "AU": "AU"}[fault.cls]
 
 

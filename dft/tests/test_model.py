@@ -241,8 +241,8 @@ def test_preclasses(two_domains):
         # functional enable goes to the ATPG, scan enable stuck at 0 is found by the chain test
         ("u_core.u_gate", "ENA", 0): ("-", "-"), ("u_core.u_gate", "SE", 0): ("AU", "gate-test-enable"),
         ("u_core.u_gate", "SE", 1): ("-", "-"),
-        ("se_buffer", "Y", 0): ("DI", "-"), ("se_buffer", "A", 1): ("-", "-"),
-        ("u_core.a_q[1]", "SE", 0): ("DI", "-"), ("u_core.a_q[1]", "SE", 1): ("-", "-"),
+        ("se_buffer", "Y", 0): ("DI", "scan-enable"), ("se_buffer", "A", 1): ("-", "-"),
+        ("u_core.a_q[1]", "SE", 0): ("DI", "scan-enable"), ("u_core.a_q[1]", "SE", 1): ("-", "-"),
         # shift paths
         ("u_core.a_q[0]", "SI", 1): ("DI", "-"), ("u_core.a_q[1]", "QN", 0): ("DI", "-"),
         ("scan_buf", "A", 1): ("DI", "-"), ("scan_inv", "Y", 0): ("DI", "-"), ("out_buf0", "Y", 1): ("DI", "-"),
@@ -267,8 +267,10 @@ def test_preclasses(two_domains):
     for key, (label, cause) in expected.items():
         assert (faults[key]["class"], faults[key]["cause"]) == (label, cause), key
     counts = collections.Counter((fault["class"], fault["cause"]) for fault in faults.values())
-    # DI: 12 clock tree, 4 on the core gate, 2 scan enable buffer, 42 on the six chain flops, 12 scan path
-    assert counts == {("-", "-"): 121, ("DI", "-"): 72, ("AU", "gate-test-enable"): 1, ("AU", "macro-input"): 18,
+    # DI: 12 clock tree, 4 on the core gate, 36 on the six chain flops, 12 scan path; scan enable: 2 on its
+    # buffer and one SE pin on each chain flop
+    assert counts == {("-", "-"): 121, ("DI", "-"): 64, ("DI", "scan-enable"): 8, ("AU", "gate-test-enable"): 1,
+                      ("AU", "macro-input"): 18,
                       ("AU", "macro-clock"): 4, ("AU", "non-scan-clock"): 4, ("UU", "-"): 26}
 
 
