@@ -543,12 +543,136 @@ drc-windows-demo: | $(COMPARE_DIR)
 	  > $(COMPARE_DIR)/drc_demo_empty.rpt; then echo "DRC windows took a folder without windows"; exit 1; fi
 	grep '^ERROR .*holds no DRC window files' $(COMPARE_DIR)/drc_demo_empty.rpt
 
+# MANUFACTURING TEST
+# Stuck-at patterns for the build's delivered netlist (release 1.4's with ECO=switch). The test
+# model, fault list and chain table are read from the netlist, the ATPG writes the patterns and
+# their coverage, and the STIL file is what a tester takes. The SAT solver is installed in a
+# Python environment of the build's own. DFT_STAGE and DFT_NETLIST name another netlist, as CI
+# does with the placed one.
+DFT_STAGE ?= final
+DFT_NETLIST ?= $(PNR_DIR)/$(DFT_STAGE).v
+DFT_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+DFT_DIR ?= $(FLOW_DIR)/dft
+DFT_VENV := $(BUILD_ROOT)/dft-venv
+DFT_PYTHON := $(DFT_VENV)/bin/python
+export DFT_BUILD_DIR := $(abspath $(BUILD_ROOT))/dft-lib
+ATPG_SEED ?= 1
+ATPG_BUDGET ?= 10000
+ATPG_SETTINGS := seed=$(ATPG_SEED) budget=$(ATPG_BUDGET) threads=$(THREADS)
+ATPG = $(DFT_PYTHON) dft/atpg.py --seed $(ATPG_SEED) --threads $(THREADS) --budget $(ATPG_BUDGET)
+
+.PHONY: dft-env atpg atpg-repeat dft-tests cell-check cell-check-demo scan-enable-report scan-enable-report-demo \
+  pattern-sim pattern-sim-demo fault-sample fault-sample-demo dft-checks
+
+$(DFT_PYTHON):
+	python3 -m venv $(DFT_VENV)
+	$(DFT_VENV)/bin/pip install -q 'python-sat==1.9.dev24' 'numpy==2.4.6' pytest
+
+dft-env: $(DFT_PYTHON)
+
+$(DFT_DIR):
+	mkdir -p $@
+
+$(STAMP_DIR)/dft_model: $(STAMP_DIR)/$(DFT_STAGE) dft/liberty.py dft/netlist.py dft/model.py FORCE | $(DFT_DIR)
+	@if $(STAMP) check $@ $(DFT_DIR)/model.txt $(inputs) $(DFT_NETLIST) $(DFT_CHAINS); then echo "test model: up to date"; else \
+	  echo "test model: dft/model.py"; \
+	  python3 dft/model.py --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) --libs $(TYPICAL_LIBS) $(MACRO_LIBS) \
+	    --macros $(MACRO_NAMES) --out $(DFT_DIR) > $(LOG_DIR)/dft_model.log 2>&1 || { tail -20 $(LOG_DIR)/dft_model.log; exit 1; }; \
+	  $(STAMP) write $@ $(DFT_DIR)/model.txt $(inputs) $(DFT_NETLIST) $(DFT_CHAINS); \
+	fi
+
+$(STAMP_DIR)/atpg: $(STAMP_DIR)/dft_model dft/faultsim.py dft/faultsim.cpp dft/atpg.py dft/shift.py dft/stil.py | $(DFT_PYTHON)
+	@if $(STAMP) check $@ $(DFT_DIR)/$(DESIGN).stil $(inputs) $(ATPG_SETTINGS); then echo "atpg: up to date"; else \
+	  echo "atpg: dft/atpg.py"; \
+	  $(ATPG) --model $(DFT_DIR)/model.txt --faults $(DFT_DIR)/faults.txt --chains $(DFT_DIR)/chains.txt --out $(DFT_DIR) \
+	    > $(LOG_DIR)/atpg.log 2>&1 || { tail -30 $(LOG_DIR)/atpg.log; exit 1; }; \
+	  python3 dft/stil.py --chains $(DFT_DIR)/chains.txt --patterns $(DFT_DIR)/patterns.txt --out $(DFT_DIR)/$(DESIGN).stil \
+	    > $(DFT_DIR)/test_time.rpt 2> $(LOG_DIR)/stil.log || { cat $(LOG_DIR)/stil.log; exit 1; }; \
+	  $(STAMP) write $@ $(DFT_DIR)/$(DESIGN).stil $(inputs) $(ATPG_SETTINGS); \
+	fi
+
+atpg: $(STAMP_DIR)/atpg
+	@cat $(DFT_DIR)/coverage.rpt $(DFT_DIR)/test_time.rpt
+	@cd $(DFT_DIR) && sha256sum patterns.txt $(DESIGN).stil
+
+# A second run with the same seed and threads must write the same patterns byte for byte.
+atpg-repeat: $(STAMP_DIR)/atpg
+	rm -rf $(DFT_DIR)/repeat
+	$(ATPG) --model $(DFT_DIR)/model.txt --faults $(DFT_DIR)/faults.txt --chains $(DFT_DIR)/chains.txt --out $(DFT_DIR)/repeat > $(LOG_DIR)/atpg_repeat.log 2>&1
+	cd $(DFT_DIR) && sha256sum patterns.txt repeat/patterns.txt
+	cmp $(DFT_DIR)/patterns.txt $(DFT_DIR)/repeat/patterns.txt
+
+# The tool's own tests, on small circuits and models in tests/cases/dft
+dft-tests: | $(DFT_PYTHON)
+	$(DFT_PYTHON) -m pytest -q dft/tests
+
+# Every cell kind of the netlist against the kit's own Verilog models, and the bench's and the
+# ATPG's readings of the Liberty against both. The demo reads two pins of one flop swapped and
+# must fail that kind alone.
+CHECK_CELLS = python3 scripts/check_cells.py --libs $(TYPICAL_LIBS) --models $(MACRO_MODELS) \
+  --kit $(PLATFORM_DIR)/verilog/stdcell --simulator "$(SIMULATE)"
+cell-check: $(STAMP_DIR)/$(DFT_STAGE) | $(REPORT_DIR)
+	$(CHECK_CELLS) --netlist $(DFT_NETLIST) --work $(FLOW_DIR)/check_cells --report $(REPORT_DIR)/check_cells.rpt \
+	  > $(LOG_DIR)/check_cells.log 2>&1; status=$$?; tail -6 $(LOG_DIR)/check_cells.log; exit $$status
+
+cell-check-demo: $(STAMP_DIR)/$(DFT_STAGE)
+	if $(CHECK_CELLS) --netlist $(DFT_NETLIST) --work $(FLOW_DIR)/check_cells_demo --misread SDFHx1_ASAP7_75t_L:D,SI \
+	  > $(LOG_DIR)/check_cells_demo.log 2>&1; then echo "the cell check passed a misread flop"; exit 1; fi
+	grep '^failed kinds: SDFHx1_ASAP7_75t_L$$' $(LOG_DIR)/check_cells_demo.log
+
+# scan_en's latest arrival at every SE and clock-gate test enable pin at the slow corner, against
+# the dead time of the capture procedure. The demo shortens the dead time to 400 ps.
+SCAN_ENABLE_REPORT = $(RUN_STAGE) scripts/scan_enable_report.tcl
+scan-enable-report: $(STAMP_DIR)/final
+	$(SCAN_ENABLE_REPORT) > $(LOG_DIR)/scan_enable_report.log 2>&1; status=$$?; \
+	  grep -E '^(pins|worst|latest|scan enable|Error)' $(LOG_DIR)/scan_enable_report.log; exit $$status
+
+scan-enable-report-demo: $(STAMP_DIR)/final
+	if SCAN_EN_DEAD_TIME=400 SCAN_EN_REPORT=$(REPORT_DIR)/scan_enable_demo.rpt $(SCAN_ENABLE_REPORT) \
+	  > $(LOG_DIR)/scan_enable_demo.log 2>&1; then echo "the scan enable report passed a 400 ps dead time"; exit 1; fi
+	grep -E '^(pins missing|Error)' $(LOG_DIR)/scan_enable_demo.log
+
+# Every pattern of the STIL file is loaded, captured and unloaded on the delivered netlist with
+# race-free cell models and the macros' models, with the unknown inputs and macro contents filled
+# from two seeds; every unmasked bit must match in both. The demo flips one expected bit.
+PATTERN_SIM = python3 scripts/pattern_sim.py --netlist $(DFT_NETLIST) --libs $(TYPICAL_LIBS) --models $(MACRO_MODELS) \
+  --compile "$(BUILD_HARNESS)" --simulator "$(RUN_HARNESS)" --jobs $(THREADS) --work $(DFT_DIR)/pattern_sim
+DFT_STIL = $(DFT_DIR)/$(DESIGN).stil
+pattern-sim: $(STAMP_DIR)/atpg
+	$(PATTERN_SIM) patterns --stil $(DFT_STIL) --seeds 1 2 > $(LOG_DIR)/pattern_sim.log 2>&1; \
+	  status=$$?; grep -vE '^(building|bench)' $(LOG_DIR)/pattern_sim.log | tail -12; exit $$status
+
+pattern-sim-demo: $(STAMP_DIR)/atpg
+	$(PATTERN_SIM) flip --stil $(DFT_STIL) --only "pattern 100" --out $(DFT_DIR)/flipped.stil
+	if $(PATTERN_SIM) patterns --stil $(DFT_DIR)/flipped.stil --only "pattern 100" --seeds 1 \
+	  > $(LOG_DIR)/pattern_sim_demo.log 2>&1; then echo "the pattern bench passed a flipped expected bit"; exit 1; fi
+	grep -E 'pattern_100_seed1: miss \(.*, 1 misses\)' $(LOG_DIR)/pattern_sim_demo.log
+
+# A drawn sample of 200 detected faults, each forced in the bench, must make its pattern miss, and
+# 25 redundant or blocked faults must make no pattern of the set miss; unused spares are checked
+# for open outputs and tied inputs. The demo presents a detected fault as redundant.
+FAULT_SAMPLE = $(PATTERN_SIM) faults --stil $(DFT_STIL) --faults $(DFT_DIR)/faults.txt --report $(DFT_DIR)/faults.rpt --seeds 1
+fault-sample: $(STAMP_DIR)/atpg
+	$(FAULT_SAMPLE) > $(LOG_DIR)/fault_sample.log 2>&1; \
+	  status=$$?; grep -vE '^ok ' $(LOG_DIR)/fault_sample.log | tail -12; exit $$status
+
+fault-sample-demo: $(STAMP_DIR)/atpg
+	if $(FAULT_SAMPLE) --plant > $(LOG_DIR)/fault_sample_demo.log 2>&1; then \
+	  echo "the fault sample passed a detected fault presented as redundant"; exit 1; fi
+	grep -E '^FAIL fault .* UD UR' $(LOG_DIR)/fault_sample_demo.log
+
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
 # Release 1.3 is signed off on its own layout first, then the ECO on its own.
+DFT_CHECKS := atpg atpg-repeat dft-tests cell-check cell-check-demo scan-enable-report scan-enable-report-demo \
+  pattern-sim pattern-sim-demo fault-sample fault-sample-demo
+
+dft-checks:
+	status=0; for check in $(DFT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check \
-  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo)
+  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo $(DFT_CHECKS))
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \

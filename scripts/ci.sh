@@ -43,6 +43,8 @@ step banks python3 model/bank_analysis.py
 step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step switch-function switch_function
 step flow make ci-flow
+step dft-tests make dft-tests
+step atpg make atpg DFT_STAGE=detail_place DFT_DIR=build/flow/dft-placed
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
