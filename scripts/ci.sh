@@ -45,6 +45,7 @@ step switch-function switch_function
 step flow make ci-flow
 step dft-tests make dft-tests
 step atpg make atpg DFT_STAGE=detail_place DFT_DIR=build/flow/dft-placed
+grep -E 'uncollapsed test_coverage|^patterns |^(cpu|wall)_seconds' build/flow/dft-placed/coverage.rpt
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
