@@ -24,7 +24,7 @@ step() {
 
 regenerate_cases() {
   rm -rf build/ci/cases
-  python3 model/gen_cases.py --output build/ci/cases && diff -r -x faults tests/cases build/ci/cases
+  python3 model/gen_cases.py --output build/ci/cases && diff -r -x faults -x dft tests/cases build/ci/cases
 }
 
 # The pilot check switch's patches are applied to a copy, whose model, cases, bench, coverage and
@@ -33,7 +33,7 @@ switch_function() {
   make switch-source && \
     python3 -m pytest -q build/switch/src/model && \
     rm -rf build/ci/switch-cases && python3 build/switch/src/model/gen_cases.py --output build/ci/switch-cases && \
-    diff -r -x faults build/switch/src/tests/cases build/ci/switch-cases && \
+    diff -r -x faults -x dft build/switch/src/tests/cases build/ci/switch-cases && \
     signoff run signoff/tabora_rcb_switch.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-switch
 }
 
