@@ -10,7 +10,8 @@ come from the review of release 1.2's plan, the pilot check as an ECO, and
 the R4 cases from building it. The S cases come from the review of release
 1.3's plan, a new base layout with spare cells, and the M cases from the
 review of release 1.4's plan, the pilot check switch as a metal-only ECO.
-Bench runs are named by their ``+test`` value.
+The T cases come from the review of release 1.5's plan, stuck-at test
+patterns for release 1.4. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +384,56 @@ Bench runs are named by their ``+test`` value.
        to M5 and V2 to V4.
      - the one-spare trial and the frozen layers items, run 024 record;
        Tabora-RCB 1.4 release note
+   * - T-1
+     - The kit's flop models are zero-delay primitives, so a flop on a short
+       clock branch changes in the time step in which its chain neighbour
+       behind a further gate level samples SI, and a correct pattern fails.
+       The bench's race-free models and the ATPG both read the same Liberty,
+       and the clock gate has only a state table, so a cell function read
+       wrongly would pass both.
+     - high
+     - Every cell kind of the netlist is compared with the kit's own Verilog
+       model, exhaustively over its inputs and by sequences for the flops
+       and the clock gates, through both the bench's model and the ATPG's
+       reading, before either is trusted. The bench stays on race-free
+       models and the ATPG reads the clock gate from its state table. The
+       check found the bench's reset synchronizer model wrong when one of
+       two asserted asynchronous pins is released, and that was fixed.
+     - ``make cell-check`` and ``cell-check-demo``, run 026
+   * - T-2
+     - With a time limit on each SAT call, a fault that finishes just inside
+       the limit on a quiet machine times out on a busy one, so the pattern
+       count, the compaction and the digest change at the same thread count.
+     - medium
+     - Each SAT call is bounded by a number of conflicts. Faults are solved
+       in groups taken in fault order and merged in fault order, and each
+       group's patterns are simulated before the next group is formed, so
+       the result does not depend on the thread count or the machine's load.
+     - ``make atpg-repeat``, and the same digest at 2, 4 and 8 threads, run
+       026
+   * - T-3
+     - The tie cells under kept constant registers (``u_drift`` CORDIC
+       ``z_q[0]``) and the reset synchronizers are detectable, so counting
+       tie cells as untestable removes detectable faults from the
+       denominator. Forcing an unused spare's fault reaches no flop, so a
+       redundancy sample drawn from all of UD passes even if the proofs are
+       wrong.
+     - medium
+     - Tie-cell faults get the same proofs as every other fault. The unused
+       spares are checked structurally (outputs without loads, inputs on tie
+       nets). The forced sample of undetectable faults is drawn from the
+       redundant and blocked faults alone.
+     - ``make fault-sample`` and ``fault-sample-demo``, run 026
+   * - T-4
+     - A command register drives the SRAM pins directly, so a write, a read
+       and a capture take three pulses, and a two-pulse fallback observes
+       nothing through a macro. The size of the macros' shadow was a guess.
+     - low
+     - The shadow is counted from the netlist: 654 buffers and inverters
+       feed only macro inputs, 622 cell inputs sit on macro outputs, and
+       2,770 pin faults are observed only at macro inputs (0.56%). With the
+       faults masked by macro outputs the macros leave 5,425 faults AU
+       (1.1%). Internal test coverage reaches 97.67% without patterns
+       through the macros, so the three-pulse fallback is sized in the
+       verification note and not built.
+     - model and coverage reports of ``make atpg ECO=switch``, run 026

@@ -302,8 +302,51 @@ release fits. The 92 spare flops are in no chain.
 
 Chain 7 holds the register port's flops, so no chain mixes clocks and none
 ends on a synchronizer's first stage. The scan shift check shifts a pattern
-through every chain of the final netlist in simulation. Capture and ATPG
-were not run.
+through every chain of the final netlist in simulation. Release 1.4 adds
+``spare_29_sdfh_1`` to chain 6, which then holds 2,184 flops.
+
+Test
+----
+
+Release 1.5's patterns are for release 1.4's layout. The tester, or the top's
+test controller, drives the block's own ports as the specification's section
+Release 1.5: manufacturing test gives, in a 10 ns cycle:
+
+==========================  ===================================================
+Port                        In test
+==========================  ===================================================
+``scan_en``                 high while shifting, low from the dead cycle before
+                            a capture pulse to the dead cycle after it
+``clk``, ``cfg_clk``        from the tester at 100 MHz, both pulsing in every
+                            shift cycle; one of them alone in a capture cycle
+``scan_in[7:0]``            the STIL file's load data, one bit a shift cycle
+``scan_out[7:0]``           strobed at 4 ns of each shift cycle against the
+                            unload data
+``rst_n``, ``cfg_rst_n``    the pattern's value (0 or 1), held through its load,
+                            capture and unload; the chain test holds both at 1
+stream and register-port    any value, held; the patterns take them as unknown
+inputs
+stream and register-port    not strobed
+outputs
+==========================  ===================================================
+
+The patterns assume that nothing but the tester moves these ports during a
+pattern, that ``scan_en`` reaches the block's pin within the dead cycle (inside
+the block it reaches every scan flop and clock gate by 0.5 ns at the slow
+corner, run 026), and that the clocks reach the pins with the block's own insertion
+delay and no extra gating at the top. The stream and register-port inputs can
+take any value, because no expected bit depends on them. The macros' contents
+do not matter either: every bit that depends on them is masked.
+
+The baseband carries four instances. With eight scan inputs and outputs of
+its own for each instance, and ``scan_en`` and the clocks shared, the four
+take the same patterns at once, in 27.3 ms at 100 MHz (run 026). With
+shared scan ports they are tested in turn, in 109.3 ms. The chain table gives
+every cell's inversion, so a failing bit at ``scan_out`` names its cell. The
+patterns test stuck-at faults only (1.5 release note, section Coverage).
+``make atpg ECO=switch`` writes the STIL file, the chain table and the
+coverage report into ``build/switch/flow/dft``; the 1.5 release note gives
+the STIL file's digest.
 
 Power
 -----

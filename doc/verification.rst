@@ -539,3 +539,88 @@ These weaknesses remain:
 - The fault patches name files under ``build/``, a link, so ``patch`` applies
   them by hand only from inside ``build/switch/src`` (``-p4``). The sign-off's
   copy applies them as they are.
+
+Manufacturing test in release 1.5
+---------------------------------
+
+The stuck-at patterns of release 1.5 are judged apart from the tool that made
+them. The ATPG (``dft/``) reads the cell functions from the Liberty, models
+one capture pulse as a combinational function of the loaded state, and
+checks its own patterns by fault simulation. Its tests (``make dft-tests``)
+run it on small circuits and models in ``tests/cases/dft`` against a
+reference simulator written separately in Python, try every input of the
+smallest models to confirm each undetectable and ATPG-untestable class, and
+fail on a simulator with one operator compiled wrongly.
+
+The independent checks all read only the tool's output files:
+
+- ``make cell-check`` compares each of the 241 cell kinds of the delivered
+  netlist with the kit's own Verilog model (RVT models for all three
+  thresholds, since the kit has no other), exhaustively over its inputs and
+  by sequences for the flops and clock gates, through the bench's race-free
+  model and through the ATPG's reading of the Liberty. It found the bench's
+  reset-synchronizer model wrong when one of two asserted asynchronous pins
+  is released, which was fixed.
+- ``make pattern-sim`` reads the STIL file with its own parser and simulates
+  the delivered netlist with race-free cell models and the macros' models:
+  load, capture and unload of every pattern, split into eight runs that
+  together compare every unmasked bit once. The unknown inputs, the macros'
+  contents and the unused spare flops are filled from two seeds, and every
+  bit matched in both.
+- ``make fault-sample`` forces 200 detected faults, drawn across 156 cell
+  kinds and 23 units, one at a time in the same bench; each makes its
+  pattern miss (the chain test for DI). 25 faults drawn from the redundant
+  ones each run the whole set with no miss. The 1,231 unused spares have
+  open outputs and inputs on tie nets.
+- ``make atpg-repeat`` repeats the run and compares the pattern files byte
+  for byte; the same digest came at 2, 4 and 8 threads.
+
+Each was seen to fail on a bad input: a misread flop in the cell check, a
+flipped expected bit in the pattern run, a detected fault presented as
+redundant in the fault sample, and a dead time of 400 ps in the scan enable
+report.
+
+The bench's sample found one claim of the tool wrong. The test enable of
+``u_table.g_row[24].g_used.u_ref_gate`` stuck at 0 went unseen by the chain
+test, because that gate's functional enable stayed high through the whole
+flush. A clock gate's test enable stuck inactive is therefore no longer
+counted as detected by the chain test (267 faults, AU), and a scan flop's
+SE stuck inactive is counted only where a proof over the last four shift
+cycles of the flush shows a bit other than the chain data reaching a
+compared cell (7,978 of 16,121 collapsed faults); the rest are AU, cause
+shift-only. A probe outside the make targets forced 200 of the shown faults
+(8 cell kinds, 20 units) in the bench's chain test, and each made it miss
+(run 026 record).
+
+The patterns do not test:
+
+- transition or path delay faults (the capture pulse has at least 10 ns of
+  setup, so nothing at speed is tested);
+- the macros' own cells, or faults seen only through a macro (5,425 AU);
+- faults seen only at the stream and register-port pins, which a top's own
+  test adds (5,113, the ports count of the 1.5 release note);
+- the reset synchronizers' clock pins, and scan enables stuck inactive
+  beyond the four-cycle proof (8,956 AU), which the chain test may well
+  catch but is not shown to.
+
+Two ways would lift the internal coverage, if a later release needs it. A
+proof over the whole flush, or a second flush with another phase, would settle
+most of the 8,956 shift-only faults (up to 1.9 points). Patterns through the
+macros' functional models take three capture pulses (a write, a read and a
+capture), and could reach up to the 5,425 macro faults (1.2 points); a test
+bypass around each macro in a later base release would reach them in one.
+
+These weaknesses remain:
+
+- The bench is zero-delay with race-free models, so it shares the Liberty
+  reading with the ATPG; the cell check is what ties both to the kit's
+  models. Clock gates are modelled as ``ENA | SE`` in the bench without
+  reading the state table, so a misread table is caught only through the
+  ATPG's comparison.
+- The redundant sample is 25 faults, each a whole pattern run; the blocked
+  class is empty on this netlist.
+- The DI class for the clock and scan paths (clock tree, flop clocks, SI
+  pins and the scan path between flops) rests on the chain test breaking
+  for any stuck value there; the sample of run 026 forces 43 of them.
+- Only the internal patterns are delivered; the ports count is from SAT
+  tests confirmed by the tool's fault simulation alone.

@@ -9,7 +9,9 @@ repetition. It is hardened as one flat ASAP7 block at 1228.8 MHz, with about
 46,000 cells and ten SRAM macros, taking two REs every cycle. The baseband
 places four copies, one per 100 MHz carrier. Release 1.3 is a new base layout
 of release 1.2's function, with 46 groups of spare cells in its base layers so
-that a later fix can be made in the metal and via layers alone.
+that a later fix can be made in the metal and via layers alone. Release 1.4 is
+such a fix, and release 1.5 adds stuck-at test patterns for release 1.4's
+layout, which it leaves unchanged.
 
 ![Placed and routed tabora_rcb, cells coloured by unit](doc/layout.png)
 
@@ -43,11 +45,12 @@ Each release builds from the commit that was signed off with `make signoff`, whi
 every stage from a clean checkout and runs the sign-off and the project's own checks. At
 release 1.2's commit it builds release 1.1's layout first and then the ECO on it, as that
 commit's README says. The documents that describe a release are those of a later commit, named
-in the Documents column; for releases 1.3 and 1.4 they are those of this tree.
+in the Documents column; for releases 1.3 to 1.5 they are those of this tree.
 
 From release 1.4's commit and this tree, `make` builds release 1.3; `make TARGET ECO=switch`
 builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and makes the
-metal-only ECO on the rebuilt layout, which is release 1.4; and `make signoff` signs off both.
+metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switch` writes release
+1.5's test patterns for it; and `make signoff` signs off both layouts and checks the patterns.
 
 | Release | Built and signed off | Run | Documents | What it is |
 |---|---|---|---|---|
@@ -56,11 +59,13 @@ metal-only ECO on the rebuilt layout, which is release 1.4; and `make signoff` s
 | 1.2 | `3604c20` | 021 | `77f2746` | pilot check as a functional ECO on release 1.1's routed database |
 | 1.3 | `e5646a6` | 023 | this tree | new base layout of release 1.2's function, with spare cells |
 | 1.4 | `0228a16` | 025 | this tree | pilot check switch as a metal-only ECO on release 1.3, with its spare cells |
+| 1.5 | `0fd6623` | 026 | this tree | stuck-at test patterns for release 1.4's layout, which is unchanged |
 
-The release notes in `doc/` (Tabora-RCB 1.0, 1.1, 1.2, 1.3 and 1.4 release notes) say what each
+The release notes in `doc/` (Tabora-RCB 1.0 to 1.5 release notes) say what each
 holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which
 the metal-only ECO of release 1.4 matches before it starts; the 1.4 release note gives release
-1.4's digests and the masks that changed.
+1.4's digests and the masks that changed, and the 1.5 release note the test views, their
+digests and the coverage.
 
 ## Targets and results
 
@@ -68,7 +73,7 @@ Figures are release 1.4's, from run 025 (Runs, Release 1.4): `make signoff RUN=0
 clone of commit `0228a16` with an empty build folder, which rebuilt release 1.3, made the
 metal-only ECO and gave SIGNOFF PASS on both, followed by `signoff run --release` on both, which
 passed with nothing open. Release 1.3's own figures, from the same run, equal run 023's; the
-run 024 record sets the two releases side by side, and run 025 repeated its figures. Paths through the macros rest on their typical-only
+run 024 record sets the two releases side by side, and run 025 repeated its figures. The test rows are release 1.5's, from run 026. Paths through the macros rest on their typical-only
 timing views and are estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
@@ -95,6 +100,9 @@ timing views and are estimates, as are the macro power and the IR drop that foll
 | Spare cells | a group of release 1.2's change, about 2% of the cells, on a grid over the standard-cell area | 46 groups of 27 cells, 1,242 cells; 11 used by release 1.4, 1,231 left | floorplan and chain check, run 025 |
 | Metal-only change | base layers, cells and clock tree held | 0 cells added, removed, moved or resized; 31 nets routed again (ceiling 31); M6 to M9 and V5 to V8 unchanged | sign-off frozen and goals items, run 025 |
 | Function against release 1.3 | release 1.3's with the `CHECKS` register | all twelve bench runs on the patched copy, bit-exact against the model; seven planted faults of the switch each fail the bench | run 025 |
+| Stuck-at test coverage (release 1.5) | at least 95%, internal patterns | 95.74% (96.14% collapsed), 96.85% with the ports driven and observed | run 026, `make atpg ECO=switch` |
+| Test patterns | on the delivered netlist | 1,247 patterns and the chain test; every unmasked bit matched in gate-level simulation with two fill seeds; 200 forced detected faults each caught, 25 redundant ones never | run 026, pattern bench |
+| Test time | | 27.3 ms per instance at 100 MHz (four instances in parallel: the same) | run 026 |
 
 The workload's power by unit, from the sign-off's instance power report
 (`scripts/power_by_unit.py`, with the specification's section Power saying how
@@ -130,7 +138,26 @@ Power gives it by unit.
 
 ## Status
 
-**Released as 1.4 and signed off.** Run 025 gave SIGNOFF PASS from a clean checkout of commit
+**Released as 1.5 and signed off.** Run 026 gave SIGNOFF PASS from a clean checkout of commit
+`0fd6623` on both configurations, `signoff run --release` passed on both with nothing open, and
+every project check passed, the ATPG and the checks of its patterns among them. CI passed at
+that commit. Release 1.5 adds stuck-at test patterns for release 1.4's layout, which it leaves
+as delivered (the 1.4 release note's digests). The chain test and 1,247 patterns reach 95.74%
+internal test coverage (96.85% with the ports driven and observed) in 27.3 ms at 100 MHz. The
+Tabora-RCB 1.5 release note gives the test views and their digests, the coverage by class and
+the AU faults by cause, and the verification note's section on manufacturing test what the
+patterns do and do not test.
+
+- 19,769 faults are AU. 8,956 of them are scan enables stuck inactive that the chain test is
+  not shown to detect by the proof over the last four shift cycles, 5,425 lie behind the macros
+  and 5,113 need the ports, which a top's own test adds. Transition faults are not tested.
+- The patterns were checked in zero-delay simulation with race-free cell models, which the cell
+  check ties to the kit's own models; no simulation with the layout's delays was run.
+- The layout did not change, and DRC draws on it went on: the sign-off draw and seeds 1 to 46
+  and 48, all clean, read 260 of the 315 windows; 55 were never read, and new windows per
+  seed still came (run 026 record), so the whole die was not checked.
+
+**Release 1.4, signed off.** Run 025 gave SIGNOFF PASS from a clean checkout of commit
 `0228a16` on `signoff/tabora_rcb.toml` (release 1.3, rebuilt to the digests of its release
 note) and on `signoff/tabora_rcb_switch.toml` (release 1.4, the metal-only ECO), and `signoff
 run --release` passed on both with nothing open. Every project check passed on the ECO layout,
@@ -186,8 +213,9 @@ changed from 1.2, and the earlier release notes what those releases hold and res
   block of this size. Seven draws on release 1.3's layout (the default seed and
   seeds 1 to 6, run 023) were clean. Between them they read 186 of the 315 windows and held
   1,134 of the 1,242 spare cells, in 42 of the 46 groups. The whole die was not checked.
-- Scan capture and ATPG were not run, and the macros' timing, power and layout are estimates or
-  black boxes with typical-only timing views (the 1.0 release note's section Estimates).
+- Scan capture and ATPG were not run on release 1.3; release 1.5 adds them for release 1.4's
+  layout. The macros' timing, power and layout are estimates or black boxes with typical-only
+  timing views (the 1.0 release note's section Estimates).
 
 ## Building and testing
 
@@ -200,6 +228,8 @@ with the committed ones, runs the bank analysis, runs the sign-off command's
 lock, design, bench, coverage and mutant checks, and takes the flow through
 detailed placement with its floorplan and spare check, the scan shift
 demonstrations, the equivalence check and the sign-off command's early checks.
+It then runs the ATPG's own tests and the ATPG on the placed netlist, and
+prints its coverage.
 It ends with a line `ci: N passed, N failed`. The sign-off's fault entries run
 with every full sign-off, not in CI.
 
@@ -220,6 +250,8 @@ Other targets:
 | `make TARGET ECO=switch` | the same target for release 1.4, from the patched copy and the metal-only ECO on release 1.3's rebuilt layout |
 | `make switch-source` | applies the patches in `eco/` to a copy of the sources in `build/switch/src` |
 | `make base-check-demo ECO=switch`, `make switch-edit-demo ECO=switch`, `make splice-demo ECO=switch` | hand the ECO a changed base DEF, a tapped net on a held layer and wiring of an unchanged net, which each must stop |
+| `make atpg ECO=switch` | release 1.5's test model, stuck-at patterns, STIL file, chain table and coverage for release 1.4's netlist |
+| `make atpg-repeat`, `make dft-tests`, `make cell-check`, `make scan-enable-report`, `make pattern-sim`, `make fault-sample` | the patterns' checks: a repeat run, the tool's own tests, every cell kind against the kit's models, `scan_en` arrival against the dead cycle, the STIL file on the gate-level netlist, and forced faults (each but the tests with a `-demo`; `make dft-checks` runs them all) |
 | `make wire-by-layer`, `make clock-arrivals`, `make drc-windows` | compare the ECO's layout with release 1.3's: wire and vias by layer, clock arrival at every sink, and the DRC windows read over the changed nets and used spares (each with a `-demo`) |
 
 Each stage of the flow saves a database under `build/` and reruns only when
@@ -234,7 +266,9 @@ only its SIGNOFF PASS counts as signed off. Synthesis, placement and routing,
 simulation and the equivalence check run on the tools listed, with their
 versions and the step each one runs, in the Tools note in [tools/](tools/).
 OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs the
-two-state bench, and Python 3 runs the model and the project's checks.
+two-state bench, and Python 3 runs the model and the project's checks. The
+ATPG is the project's own, in `dft/`; `make` installs its SAT solvers
+(python-sat) and NumPy in a Python environment under the build folder.
 
 ## Contents
 
@@ -243,6 +277,7 @@ two-state bench, and Python 3 runs the model and the project's checks.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the two memory macros |
 | `model/` | the bit-exact reference model, case generator and bank analysis |
+| `dft/` | the test model, the stuck-at ATPG (a C++ fault simulator with SAT test generation) and the STIL writer, with their tests |
 | `tests/cases/` | bench stimulus and expected output, generated by the model, and the planted faults in `faults/` |
 | `eco/` | release 1.4's patches on the sources, its planted faults and its list of used spare cells |
 | `tb/` | the self-checking testbench |
