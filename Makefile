@@ -513,6 +513,9 @@ clock-arrivals-demo: | $(COMPARE_DIR)
 # spares that it used. Seeded draws go to folders of their own under build/signoff-drc, such as
 # build/signoff-drc/seed1 for --only drc --seed 1. The nets come from wire-by-layer, which runs
 # first. The target fails while a listed net or spare lies in a window that no run read.
+# DRC_RECORD names a file for the record of the windows read (which run read each first), and
+# DRC_EARLIER an earlier record, such as runs/drc-windows-1.4.txt, whose windows count in the
+# tally but not for the listed nets and spares, whose windows the runs given here must read.
 DRC_WINDOWS = python3 scripts/drc_windows.py --lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(THREADS)
 DRC_DEF ?= $(COMPARE_AFTER)/final.def
@@ -520,12 +523,13 @@ DRC_NETS ?= $(REROUTED_NETS)
 DRC_INSTANCES ?= eco/spares_used.txt
 DRC_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)_switch $(sort $(wildcard $(BUILD_ROOT)/signoff-drc/*))
 drc-windows: | $(COMPARE_DIR)
-	$(DRC_WINDOWS) --def $(DRC_DEF) --nets $(DRC_NETS) --instances $(DRC_INSTANCES) $(DRC_RUNS) \
+	$(DRC_WINDOWS) --def $(DRC_DEF) --nets $(DRC_NETS) --instances $(DRC_INSTANCES) \
+	  $(if $(DRC_EARLIER),--earlier $(DRC_EARLIER)) $(if $(DRC_RECORD),--record $(DRC_RECORD)) $(DRC_RUNS) \
 	  > $(COMPARE_DIR)/drc_windows.rpt; status=$$?; cat $(COMPARE_DIR)/drc_windows.rpt; exit $$status
 
 # With every spare cell of the base listed, the base's own sign-off run alone must leave some
 # unread. A copy of the base DEF with one more line must be refused as another layout, and so
-# must a folder without window files.
+# must a record of the windows read that names another layout, and a folder without window files.
 DRC_DEMO_DEF = $(COMPARE_BEFORE)/final.def
 DRC_DEMO_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)
 drc-windows-demo: | $(COMPARE_DIR)
@@ -538,6 +542,13 @@ drc-windows-demo: | $(COMPARE_DIR)
 	if $(DRC_WINDOWS) --def $(COMPARE_DIR)/drc_demo_other.def --instances $(COMPARE_DIR)/base_spares.txt $(DRC_DEMO_RUNS) \
 	  > $(COMPARE_DIR)/drc_demo_other.rpt; then echo "DRC windows took a run of another layout"; exit 1; fi
 	rm $(COMPARE_DIR)/drc_demo_other.def
+	$(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt \
+	  --record $(COMPARE_DIR)/drc_demo_record.txt $(DRC_DEMO_RUNS) > $(COMPARE_DIR)/drc_demo_record.rpt || true
+	sed -E '1s/SHA-256 [0-9a-f]{64}/SHA-256 another/' $(COMPARE_DIR)/drc_demo_record.txt > $(COMPARE_DIR)/drc_demo_other_record.txt
+	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt \
+	  --earlier $(COMPARE_DIR)/drc_demo_other_record.txt $(DRC_DEMO_RUNS) \
+	  > $(COMPARE_DIR)/drc_demo_other_record.rpt; then echo "DRC windows took a record of another layout"; exit 1; fi
+	grep '^ERROR .*records another layout' $(COMPARE_DIR)/drc_demo_other_record.rpt
 	grep '^ERROR .*the run read another layout' $(COMPARE_DIR)/drc_demo_other.rpt
 	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt $(COMPARE_DIR) \
 	  > $(COMPARE_DIR)/drc_demo_empty.rpt; then echo "DRC windows took a folder without windows"; exit 1; fi

@@ -172,6 +172,40 @@ def name_window(window):
     return f"x{window[0]} y{window[1]}"
 
 
+# RECORD OF WINDOWS READ
+# A record lists the windows that earlier runs read, so that later seeds can be counted against
+# it after those runs' folders are gone. Its first line names the layout by digest and the grid;
+# each further line is one window and the run that read it first: "x3 y5 seed12".
+RECORD_HEAD = "drc windows read, layout SHA-256 {digest}, grid {columns} x {rows}"
+
+
+def read_record(path, digest, grid):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    head = RECORD_HEAD.format(digest=digest, columns=grid.columns, rows=grid.rows)
+    if not lines or lines[0] != head:
+        raise InputError(f"{path}: its first line is not '{head}', so it records another layout or grid")
+    record = {}
+    for number, line in enumerate(lines[1:], start=2):
+        match = re.fullmatch(r"x(\d+) y(\d+) (\S+)", line)
+        if not match:
+            raise InputError(f"{path} line {number}: '{line}' is not 'xC yR RUN'")
+        window = (int(match.group(1)), int(match.group(2)))
+        if not (window[0] < grid.columns and window[1] < grid.rows):
+            raise InputError(f"{path} line {number}: window {name_window(window)} is outside the grid")
+        if window in record:
+            raise InputError(f"{path} line {number}: window {name_window(window)} is listed twice")
+        record[window] = match.group(3)
+    return record
+
+
+def write_record(path, digest, grid, first):
+    with open(path, "w") as handle:
+        handle.write(RECORD_HEAD.format(digest=digest, columns=grid.columns, rows=grid.rows) + "\n")
+        for window in sorted(first):
+            handle.write(f"{name_window(window)} {first[window]}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Which DRC windows of the sign-off runs cover the listed nets and cells")
     parser.add_argument("--def", dest="layout", required=True, help="the final DEF that the runs read")
@@ -182,6 +216,8 @@ def main():
     parser.add_argument("--instances", help="file of instance names, the first word of each line")
     parser.add_argument("--window", type=float, default=10.0, help="largest window side, um")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--earlier", help="record of the windows that earlier runs read; counted in the tally only")
+    parser.add_argument("--record", help="write the record of the windows read, the earlier record's included")
     parser.add_argument("runs", nargs="+", help="--out folders of sign-off runs")
     args = parser.parse_args()
 
@@ -222,20 +258,32 @@ def main():
           f"({grid.height:.3f} / {args.window:g}, rounded up), {grid.total} windows of {grid.pitch_x:.3f} x {grid.pitch_y:.3f} um")
     read = {}
     try:
-        for folder, windows in runs:
-            before = len(read)
+        earlier = read_record(args.earlier, digest, grid) if args.earlier else {}
+        first = dict(earlier)
+        if args.earlier:
+            print(f"  {args.earlier}: {len(earlier)} windows read by earlier runs")
+        for given, (folder, windows) in zip(args.runs, runs):
+            before = len(first)
             for path in windows:
                 cuts, die = extents[path]
                 if cuts is None:
                     raise InputError(f"{path} holds no cut shapes to place it by")
                 if die and max(abs(a - b) for a, b in zip(die, die_um)) > 0.001:
                     raise InputError(f"{path}: its die area {die} is not the DEF's {die_um}")
-                read.setdefault(grid.place(path, cuts), []).append(path)
-            print(f"  {folder}: {len(windows)} windows, {len(read) - before} not read before, {len(read)} so far")
-    except InputError as error:
+                window = grid.place(path, cuts)
+                read.setdefault(window, []).append(path)
+                first.setdefault(window, os.path.basename(os.path.normpath(given)))
+            print(f"  {folder}: {len(windows)} windows, {len(first) - before} not read before, {len(first)} so far")
+    except (InputError, OSError) as error:
         print(f"ERROR {error}")
         return 2
-    print(f"windows read: {len(read)} of {grid.total}")
+    if args.earlier:
+        print(f"windows read: {len(first)} of {grid.total}, {len(read)} of them by the runs given here")
+    else:
+        print(f"windows read: {len(read)} of {grid.total}")
+    if args.record:
+        write_record(args.record, digest, grid, first)
+        print(f"record of the windows read: {args.record}")
     print()
 
     # LISTED OBJECTS
