@@ -4,8 +4,10 @@ Tabora-RCB 1.5 release note
 Release 1.5 adds stuck-at test patterns for release 1.4's delivered layout, so that the block
 can go to a tester. The layout does not change: release 1.4's final DEF, netlist and GDS keep
 the digests of the 1.4 release note. It was built and signed off from commit ``0fd6623`` in run
-026, a fresh clone with an empty build folder, with ``signoff run --release`` passing on both
-configurations.
+026, a fresh clone with an empty build folder. Run 026's ``signoff run --release`` pair was cut
+off when its machine was replaced; run 027, a fresh clone of the same commit on the new machine,
+repeated every digest, figure and pattern of run 026, and ``signoff run --release`` passed on both
+configurations on its build with nothing open.
 
 What is delivered
 -----------------

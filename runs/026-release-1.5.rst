@@ -7,7 +7,9 @@ of the patterns. It rebuilt release 1.3 to its release note's digests, made rele
 metal-only ECO on it, signed off both, and then ran the ATPG and every check of the patterns on
 release 1.4's netlist. A first clone of ``5ff69dc`` was stopped after thirteen minutes, when CI
 at that commit failed on the bench case comparison (the new ``tests/cases/dft`` folder), and is
-not counted.
+not counted. The two ``signoff run --release`` runs on this build were cut off when the
+machine was replaced, and the build folder went with it; run 027 repeated the whole run from
+the same commit and passed them.
 
 ::
 

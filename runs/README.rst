@@ -9,7 +9,8 @@ sign-off DRC markers where sign-off ran. Runs 013, 014, 015 and 017 ran only som
 sign-off checks, which their records name. From run 020 on, a row may be release 1.2's ECO,
 judged by its own configuration, and its record says which layout it is. From run 022 on, the
 layout carries spare cells, and from run 024 on a row may be release 1.4's metal-only ECO.
-Run 026 adds the stuck-at patterns of release 1.5, whose figures are in its record.
+Run 026 adds the stuck-at patterns of release 1.5, whose figures are in its record, and run 027
+repeats it on a new machine with the release bars that run 026 did not finish.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -40,6 +41,7 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 024  `Pilot check switch ECO`_           sign-off      +28.1  0      +10.4  0         0    17023
 025  `Release 1.4`_                      sign-off      +28.1  0      +10.4  0         0    17023
 026  `Release 1.5`_                      sign-off      +28.1  0      +10.4  0         0    17023
+027  `Release 1.5 repeated`_             sign-off      +28.1  0      +10.4  0         0    17023
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -68,3 +70,4 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Pilot check switch ECO: 024-switch-eco.rst
 .. _Release 1.4: 025-release-1.4.rst
 .. _Release 1.5: 026-release-1.5.rst
+.. _Release 1.5 repeated: 027-release-1.5-repeat.rst

@@ -59,7 +59,7 @@ metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switc
 | 1.2 | `3604c20` | 021 | `77f2746` | pilot check as a functional ECO on release 1.1's routed database |
 | 1.3 | `e5646a6` | 023 | this tree | new base layout of release 1.2's function, with spare cells |
 | 1.4 | `0228a16` | 025 | this tree | pilot check switch as a metal-only ECO on release 1.3, with its spare cells |
-| 1.5 | `0fd6623` | 026 | this tree | stuck-at test patterns for release 1.4's layout, which is unchanged |
+| 1.5 | `0fd6623` | 026, 027 | this tree | stuck-at test patterns for release 1.4's layout, which is unchanged |
 
 The release notes in `doc/` (Tabora-RCB 1.0 to 1.5 release notes) say what each
 holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which
@@ -73,7 +73,7 @@ Figures are release 1.4's, from run 025 (Runs, Release 1.4): `make signoff RUN=0
 clone of commit `0228a16` with an empty build folder, which rebuilt release 1.3, made the
 metal-only ECO and gave SIGNOFF PASS on both, followed by `signoff run --release` on both, which
 passed with nothing open. Release 1.3's own figures, from the same run, equal run 023's; the
-run 024 record sets the two releases side by side, and run 025 repeated its figures. The test rows are release 1.5's, from run 026. Paths through the macros rest on their typical-only
+run 024 record sets the two releases side by side, and run 025 repeated its figures. The test rows are release 1.5's, from run 026, which run 027 repeated. Paths through the macros rest on their typical-only
 timing views and are estimates, as are the macro power and the IR drop that follows from it.
 
 | Target | Required | Measured | Source |
@@ -139,9 +139,11 @@ Power gives it by unit.
 ## Status
 
 **Released as 1.5 and signed off.** Run 026 gave SIGNOFF PASS from a clean checkout of commit
-`0fd6623` on both configurations, `signoff run --release` passed on both with nothing open, and
-every project check passed, the ATPG and the checks of its patterns among them. CI passed at
-that commit. Release 1.5 adds stuck-at test patterns for release 1.4's layout, which it leaves
+`0fd6623` on both configurations, and every project check passed, the ATPG and the checks of
+its patterns among them. CI passed at that commit. Its `signoff run --release` pair was cut off
+when the machine was replaced; run 027 repeated the whole run from the same commit on the new
+machine, with the same digests, figures and patterns, and `signoff run --release` then passed
+on both with nothing open. Release 1.5 adds stuck-at test patterns for release 1.4's layout, which it leaves
 as delivered (the 1.4 release note's digests). The chain test and 1,247 patterns reach 95.74%
 internal test coverage (96.85% with the ports driven and observed) in 27.3 ms at 100 MHz. The
 Tabora-RCB 1.5 release note gives the test views and their digests, the coverage by class and
@@ -252,7 +254,7 @@ Other targets:
 | `make base-check-demo ECO=switch`, `make switch-edit-demo ECO=switch`, `make splice-demo ECO=switch` | hand the ECO a changed base DEF, a tapped net on a held layer and wiring of an unchanged net, which each must stop |
 | `make atpg ECO=switch` | release 1.5's test model, stuck-at patterns, STIL file, chain table and coverage for release 1.4's netlist |
 | `make atpg-repeat`, `make dft-tests`, `make cell-check`, `make scan-enable-report`, `make pattern-sim`, `make fault-sample` | the patterns' checks: a repeat run, the tool's own tests, every cell kind against the kit's models, `scan_en` arrival against the dead cycle, the STIL file on the gate-level netlist, and forced faults (each but the tests with a `-demo`; `make dft-checks` runs them all) |
-| `make wire-by-layer`, `make clock-arrivals`, `make drc-windows` | compare the ECO's layout with release 1.3's: wire and vias by layer, clock arrival at every sink, and the DRC windows read over the changed nets and used spares (each with a `-demo`) |
+| `make wire-by-layer`, `make clock-arrivals`, `make drc-windows` | compare the ECO's layout with release 1.3's: wire and vias by layer, clock arrival at every sink, and the DRC windows read over the changed nets and used spares, with `DRC_RECORD=FILE` writing which windows were read and `DRC_EARLIER=FILE` counting later draws against such a record (each with a `-demo`) |
 
 Each stage of the flow saves a database under `build/` and reruns only when
 the content of its inputs changes. The thread count (`THREADS`, 8 by default) is
