@@ -544,7 +544,7 @@ drc-windows-demo: | $(COMPARE_DIR)
 	rm $(COMPARE_DIR)/drc_demo_other.def
 	$(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt \
 	  --record $(COMPARE_DIR)/drc_demo_record.txt $(DRC_DEMO_RUNS) > $(COMPARE_DIR)/drc_demo_record.rpt || true
-	sed -E '1s/SHA-256 [0-9a-f]{64}/SHA-256 another/' $(COMPARE_DIR)/drc_demo_record.txt > $(COMPARE_DIR)/drc_demo_other_record.txt
+	sed -E 's/SHA-256 [0-9a-f]{64}/SHA-256 another/' $(COMPARE_DIR)/drc_demo_record.txt > $(COMPARE_DIR)/drc_demo_other_record.txt
 	if $(DRC_WINDOWS) --def $(DRC_DEMO_DEF) --instances $(COMPARE_DIR)/base_spares.txt \
 	  --earlier $(COMPARE_DIR)/drc_demo_other_record.txt $(DRC_DEMO_RUNS) \
 	  > $(COMPARE_DIR)/drc_demo_other_record.rpt; then echo "DRC windows took a record of another layout"; exit 1; fi

@@ -175,16 +175,17 @@ def name_window(window):
 # RECORD OF WINDOWS READ
 # A record lists the windows that earlier runs read, so that later seeds can be counted against
 # it after those runs' folders are gone. Its first line names the layout by digest and the grid;
-# each further line is one window and the run that read it first: "x3 y5 seed12".
+# each further line is one window and the run that read it first: "x3 y5 seed12". Lines that
+# begin with '#' are comments.
 RECORD_HEAD = "drc windows read, layout SHA-256 {digest}, grid {columns} x {rows}"
 
 
 def read_record(path, digest, grid):
     with open(path) as handle:
-        lines = [line.rstrip("\n") for line in handle]
+        lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
     head = RECORD_HEAD.format(digest=digest, columns=grid.columns, rows=grid.rows)
     if not lines or lines[0] != head:
-        raise InputError(f"{path}: its first line is not '{head}', so it records another layout or grid")
+        raise InputError(f"{path}: its first line after the comments is not '{head}', so it records another layout or grid")
     record = {}
     for number, line in enumerate(lines[1:], start=2):
         match = re.fullmatch(r"x(\d+) y(\d+) (\S+)", line)
@@ -201,6 +202,7 @@ def read_record(path, digest, grid):
 
 def write_record(path, digest, grid, first):
     with open(path, "w") as handle:
+        handle.write("# Written by scripts/drc_windows.py --record (make drc-windows DRC_RECORD=...); not edited.\n")
         handle.write(RECORD_HEAD.format(digest=digest, columns=grid.columns, rows=grid.rows) + "\n")
         for window in sorted(first):
             handle.write(f"{name_window(window)} {first[window]}\n")
