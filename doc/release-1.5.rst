@@ -134,4 +134,6 @@ Open items
   counted.
 - DRC: release 1.5 changes no layer. The seeded DRC draws on release 1.4's layout went on to seed 48 and were all clean;
   together with the earlier draws they read 260 of the 315 windows and 55 never (run 026
-  record, DRC draws), so the whole die was not checked.
+  record, DRC draws), so the whole die was not checked. Their folders went with the machine
+  that ran them; drawn again in run 027, the sign-off draw and 24 seeds, all clean, read 242
+  windows, which ``runs/drc-windows-1.4.txt`` now records for later draws.

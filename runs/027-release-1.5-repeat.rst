@@ -77,5 +77,26 @@ written down, so the draws on release 1.4's layout began again from seed 1 in th
 at a low priority beside it (``signoff run signoff/tabora_rcb_switch.toml --only drc --seed N
 -j 4``, each with its own ``--out`` under ``build/signoff-drc``). From here on ``make drc-windows
 ECO=switch DRC_RECORD=FILE`` writes which windows were read, so that later draws can be counted
-against that record (``DRC_EARLIER``) when the folders are gone. When the release bars had
-passed, seeds 1 to 4 and 17 had finished, all clean (``PASS drc 3 of 3``).
+against that record (``DRC_EARLIER``) when the folders are gone. Three draws ran at a time
+(4 threads each, 19 to 34 minutes a draw, longer while the release run went beside them), and
+the draws were stopped when the time set aside for them ended.
+
+Seeds 1 to 11, 17 to 24 and 33 to 37 finished, all clean (``PASS drc 3 of 3``); seeds 12, 25
+and 38 were stopped unfinished and are not counted. ``make drc-windows ECO=switch
+DRC_RECORD=runs/drc-windows-1.4.txt`` over the sign-off draw and these 24 seeds, in seed order,
+passed and wrote the record that is committed beside this file:
+
+=====  ======================================  =================
+Seeds  Windows new, per seed                   Read so far
+=====  ======================================  =================
+1-4    32, 34, 24, 17                          170
+5-11   10, 6, 9, 4, 8, 6, 3                    216
+17-24  2, 5, 5, 2, 1, 1, 3, 1                  236
+33-37  3, 0, 0, 3, 0                           242
+=====  ======================================  =================
+
+242 of the 315 windows are read and 73 never; every window that holds a rerouted net or a used
+spare is among the read ones. Seeds 1 to 4 read 170 windows, as they did in run 024 before the
+machine was replaced, so the draws repeat. Run 026's record counted 260 read with seeds 1 to 46
+and 48, which these draws have not yet reached again; seeds 12 to 16, 25 to 32 and 38 onward
+remain to be drawn on this record.

@@ -156,8 +156,12 @@ patterns do and do not test.
 - The patterns were checked in zero-delay simulation with race-free cell models, which the cell
   check ties to the kit's own models; no simulation with the layout's delays was run.
 - The layout did not change, and DRC draws on it went on: the sign-off draw and seeds 1 to 46
-  and 48, all clean, read 260 of the 315 windows; 55 were never read, and new windows per
-  seed still came (run 026 record), so the whole die was not checked.
+  and 48, all clean, read 260 of the 315 windows (run 026 record), but their folders went with
+  the machine that ran them, and only the counts were kept. Drawn again on the new machine (run
+  027 record), the sign-off draw and seeds 1 to 11, 17 to 24 and 33 to 37, all clean, read 242
+  of the 315 windows and 73 never, among the read ones all 14 that hold a rerouted net or a
+  used spare; `runs/drc-windows-1.4.txt` records which, so that later draws count against it.
+  New windows per seed still came, so the whole die was not checked.
 
 **Release 1.4, signed off.** Run 025 gave SIGNOFF PASS from a clean checkout of commit
 `0228a16` on `signoff/tabora_rcb.toml` (release 1.3, rebuilt to the digests of its release
