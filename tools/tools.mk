@@ -21,17 +21,17 @@ $(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE | $(SYNTH_DIR
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below. Scan outputs are left out of both sides and
 # scan_en is held low; the two clocks make the glitch rule meaningless, so it is off.
-EQUIV_DIR = $(realpath $(BUILD_ROOT))/equivalence
+EQUIV_DIR = $(realpath $(GRADE_ROOT))/equivalence
 EQUIV_NETLIST ?= scan_chains
 
 $(STAMP_DIR)/equivalence: $(STAMP_DIR)/$(EQUIV_NETLIST) $(STAMP_DIR)/synth tools/tools.mk tools/strip_scan_ports.tcl FORCE
-	@if $(STAMP) check $@ $(BUILD_ROOT)/equivalence/result.txt $(inputs); then echo "equivalence: up to date"; else \
-	  $(MAKE) --no-print-directory equivalence-run && $(STAMP) write $@ $(BUILD_ROOT)/equivalence/result.txt $(inputs); \
+	@if $(STAMP) check $@ $(GRADE_ROOT)/equivalence/result.txt $(inputs); then echo "equivalence: up to date"; else \
+	  $(MAKE) --no-print-directory equivalence-run && $(STAMP) write $@ $(GRADE_ROOT)/equivalence/result.txt $(inputs); \
 	fi
 
 .PHONY: equivalence-run
 equivalence-run:
-	rm -rf $(BUILD_ROOT)/equivalence && mkdir -p $(BUILD_ROOT)/equivalence/in
+	rm -rf $(GRADE_ROOT)/equivalence && mkdir -p $(GRADE_ROOT)/equivalence/in
 	$(REFERENCE) --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(LOG_DIR)/equivalence_ref.log 2>&1 || (tail -20 $(LOG_DIR)/equivalence_ref.log; exit 1)
