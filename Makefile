@@ -15,12 +15,38 @@ SDC_LAYOUT := constraints/layout.sdc
 # With ECO=switch every target below builds release 1.4's pilot check switch instead: the patches
 # in eco/ are applied to a copy of the sources, and the layout is release 1.3's routed database,
 # rebuilt in its own folder and changed in its metal and via layers alone.
+# With GRADE=fast every target builds the 1474.56 MHz grade instead: release 1.4's patched copy of
+# the sources with the grade's own RTL diffs in fast/, its own constraints and flow settings, and
+# a base layout of its own in build/fast/.
 BUILD_ROOT ?= build
 ECO ?=
+GRADE ?=
 BASE_FLOW_DIR := $(BUILD_ROOT)/flow
 SWITCH_DIR := $(BUILD_ROOT)/switch
 SWITCH_SOURCE := $(SWITCH_DIR)/src
-ifeq ($(ECO),switch)
+FAST_DIR := $(BUILD_ROOT)/fast
+FAST_SOURCE := $(FAST_DIR)/src
+GRADE_ROOT := $(BUILD_ROOT)
+SETTINGS_FILE := flow/settings.tcl
+ifneq ($(filter-out fast,$(GRADE)),)
+$(error GRADE=$(GRADE) names no grade; the one other grade is fast)
+else ifeq ($(GRADE)$(ECO),fastswitch)
+$(error GRADE=fast and ECO=switch do not combine: the fast grade is a base layout of its own)
+else ifeq ($(GRADE),fast)
+GRADE_ROOT := $(FAST_DIR)
+FLOW_DIR := $(FAST_DIR)/flow
+RTL_FILES := $(addprefix $(FAST_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
+TB_FILES := $(FAST_SOURCE)/tb/tabora_rcb_tb.sv
+TB_ARGS += +case_dir=$(FAST_SOURCE)/tests/cases
+TB_PERIOD_NS := 0.678168
+SIM_DIR := $(FAST_DIR)/sim
+SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
+SDC_FUNC := constraints/fast/func.sdc
+SDC_LAYOUT := constraints/fast/layout.sdc
+export GRADE_SETTINGS := flow/fast_settings.tcl
+# Scripts that read the settings as text read the base's and the grade's as one file.
+SETTINGS_FILE := $(FAST_DIR)/settings.tcl
+else ifeq ($(ECO),switch)
 FLOW_DIR := $(SWITCH_DIR)/flow
 RTL_FILES := $(addprefix $(SWITCH_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(SWITCH_SOURCE)/tb/tabora_rcb_tb.sv
@@ -32,6 +58,10 @@ $(error ECO=$(ECO) names no ECO; the one ECO is switch)
 else
 FLOW_DIR := $(BASE_FLOW_DIR)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+endif
+ifneq ($(GRADE),fast)
+GRADE_SETTINGS :=
+unexport GRADE_SETTINGS
 endif
 SPARES_USED := $(if $(filter switch,$(ECO)),eco/spares_used.txt,flow/spares_used.txt)
 SYNTH_DIR := $(FLOW_DIR)/synth
@@ -73,9 +103,9 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: synth floorplan place route final views equivalence early check-floorplan check-floorplan-demo \
-  switch-source signoff-layout \
+  switch-source fast-source fast-source-demo signoff-layout \
   scan-shift scan-shift-demo loop-report loop-report-demo threshold-report layout-report layout-report-demo \
-  wire-by-layer wire-by-layer-demo clock-arrivals clock-arrivals-demo drc-windows drc-windows-demo \
+  endpoint-classes wire-by-layer wire-by-layer-demo clock-arrivals clock-arrivals-demo drc-windows drc-windows-demo \
   signoff ci ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -97,7 +127,7 @@ synth: $(STAMP_DIR)/synth
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and saves its own, with a DEF beside it.
-FLOW_COMMON := flow/settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC) $(GRADE_SETTINGS)
 define stage
 $(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
 	@if $(STAMP) check $$@ $(PNR_DIR)/$(1).odb $$(inputs); then echo "$(1): up to date"; else \
@@ -201,6 +231,56 @@ $(STAMP_DIR)/final: $(STAMP_DIR)/switch_route $(STAMP_DIR)/synth flow/switch_fin
 	  $(STAMP) write $@ $(PNR_DIR)/final.odb $(inputs); \
 	fi
 else
+ifeq ($(GRADE),fast)
+# FAST GRADE SOURCES
+# Release 1.4's patched copy is written by the switch's source step, and the grade's diffs are
+# applied to a copy of it, laid anew whenever a diff or the patched copy changes. The step stops
+# on a diff outside rtl/ and on any difference in the copy's bench, cases, model or design
+# description.
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+GRADE_SOURCE = python3 scripts/grade_source.py --base $(SWITCH_SOURCE)
+$(FAST_DIR)/source.stamp: $(FAST_PATCHES) scripts/grade_source.py scripts/eco_design.py FORCE
+	@$(MAKE) --no-print-directory switch-source ECO= GRADE=
+	@if $(STAMP) check $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; then echo "fast source: up to date"; else \
+	  echo "fast source: $(FAST_PATCHES)"; mkdir -p $(FAST_DIR); \
+	  $(GRADE_SOURCE) --out $(FAST_SOURCE) $(FAST_PATCHES) > $(FAST_DIR)/source.rpt || { cat $(FAST_DIR)/source.rpt; exit 1; }; \
+	  cat $(FAST_DIR)/source.rpt; \
+	  python3 scripts/eco_design.py --source $(FAST_SOURCE) --out $(FAST_DIR)/design.json --clock clk=$(TB_PERIOD_NS) \
+	    --sdc $(SDC_FUNC) --sdc constraints/shift.sdc && \
+	  $(STAMP) write $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; \
+	fi
+
+$(RTL_FILES) $(TB_FILES): $(FAST_DIR)/source.stamp ;
+$(addprefix sim-,$(TB_RUNS)) $(TWO_STATE_BUILD)/stamp: $(FAST_DIR)/source.stamp
+
+$(SETTINGS_FILE): flow/settings.tcl $(GRADE_SETTINGS)
+	mkdir -p $(dir $@)
+	{ echo "# Written by the Makefile: the base grade's settings followed by the fast grade's."; cat $^; } > $@
+
+fast-source: $(FAST_DIR)/source.stamp
+
+# The step must refuse a diff that edits the bench's estimate hold, one that reaches the bench
+# through rtl/.., and a copy whose bench differs by one byte from the reference.
+FAST_DEMO_DIR := $(FAST_DIR)/source_demo
+fast-source-demo: $(FAST_DIR)/source.stamp
+	rm -rf $(FAST_DEMO_DIR) && mkdir -p $(FAST_DEMO_DIR)/a/tb $(FAST_DEMO_DIR)/b/tb $(FAST_DEMO_DIR)/reference
+	cp $(SWITCH_SOURCE)/tb/tabora_rcb_tb.sv $(FAST_DEMO_DIR)/a/tb/
+	sed 's/HOLD_UNSTALLED = 59;/HOLD_UNSTALLED = 60;/' $(SWITCH_SOURCE)/tb/tabora_rcb_tb.sv > $(FAST_DEMO_DIR)/b/tb/tabora_rcb_tb.sv
+	{ echo "Class: other"; cd $(FAST_DEMO_DIR) && diff -u a/tb/tabora_rcb_tb.sv b/tb/tabora_rcb_tb.sv; } > $(FAST_DEMO_DIR)/bench.patch || true
+	sed -E 's#^(---|\+\+\+) ([ab])/tb/#\1 \2/rtl/../tb/#' $(FAST_DEMO_DIR)/bench.patch > $(FAST_DEMO_DIR)/dotdot.patch
+	cp -r $(SWITCH_SOURCE)/. $(FAST_DEMO_DIR)/reference/
+	printf ' ' >> $(FAST_DEMO_DIR)/reference/tb/tabora_rcb_tb.sv
+	for case in bench:'tb/tabora_rcb_tb.sv lies outside rtl/' dotdot:'is not a plain path'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if $(GRADE_SOURCE) --out $(FAST_DEMO_DIR)/src $(FAST_PATCHES) $(FAST_DEMO_DIR)/$$name.patch > $(FAST_DEMO_DIR)/$$name.log; then \
+	    echo "the source step took $$name.patch"; exit 1; fi; \
+	  cat $(FAST_DEMO_DIR)/$$name.log; grep -q "^ERROR .*$$fault" $(FAST_DEMO_DIR)/$$name.log || exit 1; \
+	done
+	if $(GRADE_SOURCE) --reference $(FAST_DEMO_DIR)/reference --out $(FAST_DEMO_DIR)/src $(FAST_PATCHES) \
+	  > $(FAST_DEMO_DIR)/reference.log; then echo "the source step took a bench that differs from the reference"; exit 1; fi
+	grep '^ERROR' $(FAST_DEMO_DIR)/reference.log
+	grep -q '^ERROR tb/tabora_rcb_tb.sv differs' $(FAST_DEMO_DIR)/reference.log
+endif
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,scan,floorplan))
 $(eval $(call stage,pins,scan,flow/pin_order.py flow/pin_positions.txt))
@@ -311,14 +391,14 @@ $(STAMP_DIR)/switch_picture: $(STAMP_DIR)/final flow/switch_picture.tcl eco/spar
 # The demo hands the check slow constraints whose port delays count from the mean clock arrival
 # instead of the reference register's early and late arrivals, which it must reject.
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN) --interface doc/interface.rst \
-  --settings flow/settings.tcl --run "$(RUN_STAGE)"
+  --settings $(SETTINGS_FILE) --run "$(RUN_STAGE)"
 DEMO_DIR := $(FLOW_DIR)/views_check_demo
 
 # Both depend on the views rather than on the views target, so that they leave the manifest alone.
-views-check: $(VIEW_STAMPS)
+views-check: $(VIEW_STAMPS) $(SETTINGS_FILE)
 	$(CHECK_VIEWS) --work $(FLOW_DIR)/views_check --corners $(VIEW_CORNERS)
 
-views-check-demo: $(VIEW_STAMPS) $(VIEW_DIR)/$(DESIGN)_insertion.txt
+views-check-demo: $(VIEW_STAMPS) $(VIEW_DIR)/$(DESIGN)_insertion.txt $(SETTINGS_FILE)
 	mkdir -p $(DEMO_DIR)
 	awk 'FNR == NR { if ($$1 == "func" && $$2 == "slow") { early[$$3] = $$4; late[$$3] = $$5; mean[$$3] = $$6 } next } \
 	  /^set_input_delay -clock/ { $$5 += mean[$$3] - ($$4 == "-max" ? late[$$3] : early[$$3]) } \
@@ -331,20 +411,20 @@ equivalence: $(STAMP_DIR)/equivalence
 
 PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_ROOT)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(GRADE_ROOT)/signoff-early
 
 # The ECO has no placement stage of its own, so its check reads the final layout with the ECO's
 # own list of used spares.
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(BASE_FLOW_DIR)/pnr/scan.def --settings flow/settings.tcl \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(if $(filter switch,$(ECO)),$(BASE_FLOW_DIR),$(FLOW_DIR))/pnr/scan.def --settings $(SETTINGS_FILE) \
   --spares-used $(SPARES_USED)
 CHECKED_STAGE := $(if $(filter switch,$(ECO)),final,detail_place)
-check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE)
+check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE) $(SETTINGS_FILE)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge, one
 # without spare group 20, and one in which an unused spare's input has left its tie net. The
 # spare cases must fail for that reason and no other.
-check-floorplan-demo: $(STAMP_DIR)/detail_place
+check-floorplan-demo: $(STAMP_DIR)/detail_place $(SETTINGS_FILE)
 	awk '/- s_axis_tvalid \+ NET/ {moved = 1} moved && /(PLACED|FIXED)/ {sub(/\( -?[0-9]+ -?[0-9]+ \) [NSEW]+/, "( 12 40000 ) N"); moved = 0} {print}' \
 	  $(PLACED_DEF) > $(PNR_DIR)/moved_pin.def
 	! $(CHECK_FLOORPLAN) --def $(PNR_DIR)/moved_pin.def
@@ -402,6 +482,18 @@ loop-report-demo: $(STAMP_DIR)/final
 	    echo "loop report passed $$constraints at the $$corner corner"; exit 1; fi; \
 	  grep -E '^(constraints|corner|exceptions|EXCEPTION|Error)' $(LOG_DIR)/loop_demo.log | cut -c1-160; \
 	done
+
+# Setup slack of every clk endpoint by unit and path class at one saved stage (CLASS_STAGE), with
+# CLASS_PARASITICS placement, global_route or spef; CLASS_PLACE=1 places the grid stage again and
+# times it before any repair. Read in the speed grade's closure, not a sign-off check.
+CLASS_STAGE ?= detail_place
+CLASS_PARASITICS ?= placement
+CLASS_PLACE ?= 0
+CLASS_NAME ?= $(CLASS_STAGE)
+endpoint-classes: | $(REPORT_DIR) $(LOG_DIR)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_PLACE=$(CLASS_PLACE) CLASS_NAME=$(CLASS_NAME) \
+	  $(RUN_STAGE) scripts/endpoint_classes.tcl > $(LOG_DIR)/classes_$(CLASS_NAME).log 2>&1 || { tail -20 $(LOG_DIR)/classes_$(CLASS_NAME).log; exit 1; }
+	cat $(REPORT_DIR)/classes_$(CLASS_NAME).rpt
 
 threshold-report: $(STAMP_DIR)/final
 	python3 scripts/threshold_share.py --def $(PNR_DIR)/final.def --limit 0.35 > $(REPORT_DIR)/threshold.rpt; \
@@ -683,7 +775,8 @@ dft-checks:
 	status=0; for check in $(DFT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check \
-  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo $(DFT_CHECKS))
+  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo $(DFT_CHECKS)) \
+  $(if $(filter fast,$(GRADE)),fast-source-demo $(DFT_CHECKS))
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
@@ -692,13 +785,14 @@ signoff-layout: views
 	done; \
 	exit $$status
 
-ifeq ($(ECO),switch)
+ifneq ($(ECO)$(GRADE),)
 signoff: signoff-layout
 else
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
 	$(MAKE) --no-print-directory signoff-layout ECO=switch || status=1; \
+	$(MAKE) --no-print-directory signoff-layout GRADE=fast || status=1; \
 	exit $$status
 endif
 
@@ -708,4 +802,4 @@ ci:
 	scripts/ci.sh
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(BUILD_ROOT)/equivalence $(BUILD_ROOT)/signoff-early
+	rm -rf $(FLOW_DIR) $(GRADE_ROOT)/equivalence $(GRADE_ROOT)/signoff-early

@@ -12,7 +12,7 @@ foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] { 
 read_db $build_dir/final.odb
 
 set ::clock_tree_built 1
-set source_constraints constraints/$mode.sdc
+set source_constraints [set constraints_$mode]
 read_sdc $source_constraints
 read_spef $build_dir/final.spef
 

@@ -5,6 +5,7 @@ set build_dir $::env(PNR_DIR)
 set report_dir $::env(REPORT_DIR)
 set constraints $::env(SDC)
 set constraints_func constraints/func.sdc
+set constraints_shift constraints/shift.sdc
 
 # FLOORPLAN
 set core_utilization 0.54
@@ -105,3 +106,7 @@ set spare_radius 6.0               ;# um from a group's grid point that its cell
 set scan_chain_count 8             ;# chains 0 to 6 on clk, chain 7 on cfg_clk
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# SPEED GRADE
+# A speed grade's own settings follow the base grade's and override them.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }

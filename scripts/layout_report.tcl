@@ -9,7 +9,7 @@ set skew_limit 100.0
 set handoff_margin 8.0
 set corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "slow"}]
 set mode [expr {[info exists ::env(LAYOUT_MODE)] ? $::env(LAYOUT_MODE) : "func"}]
-set mode_constraints [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/$mode.sdc"}]
+set mode_constraints [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : [set constraints_$mode]}]
 
 read_libraries $corner
 read_db $build_dir/final.odb

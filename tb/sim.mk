@@ -3,7 +3,7 @@ include tools/simulator.mk
 # TESTBENCH
 TB_TOP := tabora_rcb_tb
 TB_FILES ?= tb/tabora_rcb_tb.sv
-TB_PERIOD_NS := 0.8138
+TB_PERIOD_NS ?= 0.8138
 TB_RUNS := workload backpressure bubbles core_reset cfg_reset regport errors review wrap_carrier \
   saturation ctx_write pilot
 TB_ARGS ?=
