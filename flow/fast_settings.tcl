@@ -3,3 +3,23 @@
 
 # CONSTRAINTS
 set constraints_func constraints/fast/func.sdc
+
+# SPARE CELLS
+# The grade's logic uses SLVT, so part of each group is SLVT: one inverter, buffer, NAND2, NOR2
+# and XNOR2 in place of an LVT or RVT one, with the group's 27 cells as in the base grade. Spare
+# flops stay LVT and RVT, as every flop does.
+set spare_kinds {
+  sdfh  {SDFHx1 L R}
+  inv   {INVx1 SL L R}
+  buf   {BUFx2 SL R}
+  and2  {AND2x2 L R}
+  and3  {AND3x1 R}
+  nand2 {NAND2x1 SL R}
+  nand3 {NAND3x1 L R}
+  nor2  {NOR2x1 SL R}
+  nor3  {NOR3x1 R}
+  ao21  {AO21x1 R}
+  oai21 {OAI21x1 R}
+  ao22  {AO22x1 R}
+  xnor2 {XNOR2x1 SL L R R}
+}

@@ -21,11 +21,12 @@ def read_settings(path):
 def read_spare_kinds(path):
     with open(path) as handle:
         text = handle.read()
-    block = re.search(r"^set spare_kinds \{(.*?)^\}", text, re.M | re.S)
-    if not block:
+    # A speed grade's settings follow the base's in one file, so the last list stands.
+    blocks = re.findall(r"^set spare_kinds \{(.*?)^\}", text, re.M | re.S)
+    if not blocks:
         sys.exit(f"error: no spare_kinds in {path}")
     kinds = []
-    for kind, entry in re.findall(r"(\w+)\s+\{([^}]*)\}", block.group(1)):
+    for kind, entry in re.findall(r"(\w+)\s+\{([^}]*)\}", blocks[-1]):
         base, *flavours = entry.split()
         kinds.append((kind, base, flavours))
     return kinds
