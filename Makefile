@@ -237,9 +237,11 @@ ifeq ($(GRADE),fast)
 # applied to a copy of it, laid anew whenever a diff or the patched copy changes. The step stops
 # on a diff outside rtl/ and on any difference in the copy's bench, cases, model or design
 # description.
+# The pilot check switch's faults are written again for the grade's copy, in build/fast/faults.
 FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+SWITCH_FAULTS := $(sort $(wildcard eco/faults/*.patch))
 GRADE_SOURCE = python3 scripts/grade_source.py --base $(SWITCH_SOURCE)
-$(FAST_DIR)/source.stamp: $(FAST_PATCHES) scripts/grade_source.py scripts/eco_design.py FORCE
+$(FAST_DIR)/source.stamp: $(FAST_PATCHES) $(SWITCH_FAULTS) scripts/grade_source.py scripts/eco_design.py FORCE
 	@$(MAKE) --no-print-directory switch-source ECO= GRADE=
 	@if $(STAMP) check $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; then echo "fast source: up to date"; else \
 	  echo "fast source: $(FAST_PATCHES)"; mkdir -p $(FAST_DIR); \
@@ -247,6 +249,10 @@ $(FAST_DIR)/source.stamp: $(FAST_PATCHES) scripts/grade_source.py scripts/eco_de
 	  cat $(FAST_DIR)/source.rpt; \
 	  python3 scripts/eco_design.py --source $(FAST_SOURCE) --out $(FAST_DIR)/design.json --clock clk=$(TB_PERIOD_NS) \
 	    --sdc $(SDC_FUNC) --sdc constraints/shift.sdc && \
+	  rm -rf $(FAST_DIR)/faults && mkdir -p $(FAST_DIR)/faults && \
+	  for fault in $(SWITCH_FAULTS); do \
+	    sed 's#$(SWITCH_SOURCE)/#$(FAST_SOURCE)/#g' $$fault > $(FAST_DIR)/faults/$$(basename $$fault) || exit 1; \
+	  done && \
 	  $(STAMP) write $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; \
 	fi
 

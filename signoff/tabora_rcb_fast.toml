@@ -79,32 +79,33 @@ what = "constant_output"
 names = ["m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[24]", "m_axis_tuser[25]", "m_axis_tuser[26]", "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
 reason = "bits 31:21 of m_axis_tuser are sent as zero (interface, m_axis_tuser)"
 
-# The pilot check switch's faults, on the grade's copy, show that release 1.4's bench judges it.
+# The pilot check switch's faults, written again for the grade's copy by its source step, show that
+# release 1.4's bench judges the copy.
 
 [[fault]]
-patch = "eco/faults/switch_ignored.patch"
+patch = "build/fast/faults/switch_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_inverted.patch"
+patch = "build/fast/faults/switch_inverted.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_core_reset.patch"
+patch = "build/fast/faults/switch_core_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_port_reset.patch"
+patch = "build/fast/faults/switch_port_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_read_bit.patch"
+patch = "build/fast/faults/switch_read_bit.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_early.patch"
+patch = "build/fast/faults/switch_early.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/switch_late.patch"
+patch = "build/fast/faults/switch_late.patch"
 fails = "bench"
