@@ -37,12 +37,25 @@ switch_function() {
     signoff run signoff/tabora_rcb_switch.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-switch
 }
 
+# The fast grade's diffs are applied to release 1.4's patched copy, whose bench, cases and model
+# the step holds byte for byte; the copy's model and bench are judged again at the grade's clock.
+fast_function() {
+  make fast-source GRADE=fast && \
+    make fast-source-demo GRADE=fast && \
+    python3 -m pytest -q build/fast/src/model && \
+    rm -rf build/ci/fast-cases && python3 build/fast/src/model/gen_cases.py --output build/ci/fast-cases && \
+    diff -r -x faults -x dft build/fast/src/tests/cases build/ci/fast-cases && \
+    signoff run signoff/tabora_rcb_fast.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
+}
+
 step model python3 -m pytest -q model
 step cases regenerate_cases
 step banks python3 model/bank_analysis.py
 step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step switch-function switch_function
 step flow make ci-flow
+step fast-function fast_function
+step fast-flow make ci-flow GRADE=fast
 step dft-tests make dft-tests
 step atpg make atpg DFT_STAGE=detail_place DFT_DIR=build/flow/dft-placed
 grep -E 'uncollapsed test_coverage|^patterns |^(cpu|wall)_seconds' build/flow/dft-placed/coverage.rpt
