@@ -41,6 +41,7 @@ TB_ARGS += +case_dir=$(FAST_SOURCE)/tests/cases
 TB_PERIOD_NS := 0.678168
 SIM_DIR := $(FAST_DIR)/sim
 SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
+COMPARE_DIR := $(FAST_DIR)/compare
 SDC_FUNC := constraints/fast/func.sdc
 SDC_LAYOUT := constraints/fast/layout.sdc
 export GRADE_SETTINGS := flow/fast_settings.tcl
@@ -616,12 +617,22 @@ clock-arrivals-demo: | $(COMPARE_DIR)
 # tally but not for the listed nets and spares, whose windows the runs given here must read.
 DRC_WINDOWS = python3 scripts/drc_windows.py --lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(THREADS)
+# With GRADE=fast the target reads the fast grade's layout, lists no objects and only counts the
+# windows that its sign-off run and the seeded draws under build/fast/signoff-drc read.
+ifeq ($(GRADE),fast)
+DRC_DEF ?= $(PNR_DIR)/final.def
+DRC_NETS ?=
+DRC_INSTANCES ?=
+DRC_TALLY := --tally
+DRC_RUNS ?= $(SIGNOFF_DIR) $(sort $(wildcard $(FAST_DIR)/signoff-drc/*))
+else
 DRC_DEF ?= $(COMPARE_AFTER)/final.def
 DRC_NETS ?= $(REROUTED_NETS)
 DRC_INSTANCES ?= eco/spares_used.txt
 DRC_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)_switch $(sort $(wildcard $(BUILD_ROOT)/signoff-drc/*))
+endif
 drc-windows: | $(COMPARE_DIR)
-	$(DRC_WINDOWS) --def $(DRC_DEF) --nets $(DRC_NETS) --instances $(DRC_INSTANCES) \
+	$(DRC_WINDOWS) --def $(DRC_DEF) $(if $(DRC_NETS),--nets $(DRC_NETS)) $(if $(DRC_INSTANCES),--instances $(DRC_INSTANCES)) $(DRC_TALLY) \
 	  $(if $(DRC_EARLIER),--earlier $(DRC_EARLIER)) $(if $(DRC_RECORD),--record $(DRC_RECORD)) $(DRC_RUNS) \
 	  > $(COMPARE_DIR)/drc_windows.rpt; status=$$?; cat $(COMPARE_DIR)/drc_windows.rpt; exit $$status
 

@@ -220,14 +220,18 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--earlier", help="record of the windows that earlier runs read; counted in the tally only")
     parser.add_argument("--record", help="write the record of the windows read, the earlier record's included")
+    parser.add_argument("--tally", action="store_true",
+                        help="count the windows read with no object listed, as for a new base layout")
     parser.add_argument("runs", nargs="+", help="--out folders of sign-off runs")
     args = parser.parse_args()
 
     try:
         nets = [plain(name) for name in read_names(args.nets)] if args.nets else []
         instances = [plain(name) for name in read_names(args.instances)] if args.instances else []
-        if not nets and not instances:
+        if not nets and not instances and not args.tally:
             raise InputError("no net or instance is listed")
+        if (nets or instances) and args.tally:
+            raise InputError("--tally takes no listed net or instance")
         layer_map = read_layer_map(args.layer_map)
         # V0 is left out, because it lies inside the cells, which the window files hold whole.
         cut_layers = {value for name, value in layer_map.items() if re.fullmatch(r"V[1-9]", name)}
@@ -287,6 +291,9 @@ def main():
         write_record(args.record, digest, grid, first)
         print(f"record of the windows read: {args.record}")
     print()
+    if args.tally:
+        print(f"tally only, no object listed: {grid.total - len(first)} of {grid.total} windows never read")
+        return 0
 
     # LISTED OBJECTS
     # A net counts as read when every window that its routing touches has been read: each wire
