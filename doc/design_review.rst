@@ -11,7 +11,9 @@ the R4 cases from building it. The S cases come from the review of release
 1.3's plan, a new base layout with spare cells, and the M cases from the
 review of release 1.4's plan, the pilot check switch as a metal-only ECO.
 The T cases come from the review of release 1.5's plan, stuck-at test
-patterns for release 1.4. Bench runs are named by their ``+test`` value.
+patterns for release 1.4, and the G cases from the review of release 1.6's
+plan, a 1474.56 MHz speed grade of release 1.4's function. Bench runs are
+named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +439,56 @@ patterns for release 1.4. Bench runs are named by their ``+test`` value.
        through the macros, so the three-pulse fallback is sized in the
        verification note and not built.
      - model and coverage reports of ``make atpg ECO=switch``, run 026
+   * - G-1
+     - The bench fails any unstalled estimate hold that is not exactly 59
+       cycles, so one stage added on the DMRS path or in the estimator fails
+       the workload run although 60 is within the 64-cycle limit, and two
+       contexts a cycle cannot shorten the hold, since the tracking-state
+       macro has one read and one write port. Scaled to 678.168 ps from the
+       base grade's slacks, the CORDIC stages needed about 103 ps and the
+       products about 93 ps, more than the loop's 78 ps, the one class that
+       the plan had sized.
+     - high
+     - The fast grade keeps release 1.4's cycle behaviour exactly and adds no
+       stage: a speed fix may only retime across existing registers or
+       restructure between them, each diff in ``fast/`` naming the class that
+       it fixes. A baseline sized every class first, with the base grade's
+       flow unchanged at the new period. Before any repair, with an ideal
+       clock, the placed netlist missed by 21.2 ps in the ramp, 5.7 ps in the
+       CORDIC stages and 4.1 ps in the output buffer, and the products and
+       the loop had slack; the flow's own repair closed every class, so no
+       RTL diff was needed and the grade's RTL is release 1.4's.
+     - baseline, run 028 record; bench ``workload`` on the grade's copy at
+       678.168 ps (128 of 128 unstalled holds exactly 59 cycles, 2.000 RE per
+       cycle), run 030
+   * - G-2
+     - The plan scaled the stream port budgets with the period, to 308.4 ps
+       in and 270.9 ps out. They are the neighbours' clock-to-output and the
+       top's wires in an unchanged floorplan, which a faster clock does not
+       shorten, and against 325 ps ``s_axis_tready`` would have been about
+       37 ps late at the beam combiner while passing the scaled budget.
+     - high
+     - The grade's constraints and locked limits keep 370 ps in and 325 ps
+       out on the stream ports, and the scan ports in ``func`` take the same
+       figures. The baseline sized ``s_axis_tready`` and ``m_axis_tvalid``:
+       their worst paths run from the core reset synchronizer and had 85 ps
+       before repair, so their register and reset branch did not move.
+     - sign-off ``sdc`` and ``slack`` items on the grade's configuration;
+       views check and port-group table in the integration notes, run 030
+   * - G-3
+     - The grade's sign-off names the bench in its copy under ``build/fast``,
+       and the grade's diffs are applied to that copy, so a diff that also
+       edited the copy's bench (its 59-cycle hold, say) or a case file would
+       pass the lock, since the committed bench and the switch's bench patch
+       are unchanged. The plan also named a second list of open items, which
+       the sign-off refuses.
+     - high
+     - The step that applies the grade's diffs stops on any path outside
+       ``rtl/`` or through ``..``, and then compares the copy's ``tb/``,
+       ``tests/cases/``, ``model/`` and ``design.json`` with release 1.4's
+       patched copy byte for byte. The grade adds no row to
+       ``signoff/pending`` for the bench, gate-level simulation, coverage or
+       mutants, since its function is release 1.4's.
+     - ``make fast-source-demo GRADE=fast`` (a diff that sets the hold to 60,
+       the same diff through ``rtl/../tb``, a reference bench one byte
+       longer), in CI and run 030
