@@ -1206,3 +1206,114 @@ Test coverage is DT / (all - UD) and fault coverage is DT / all. The target
 is an internal test coverage of at least 95%. A SAT call is bounded by a
 count of conflicts, never by time, and results merge in fault order, so the
 patterns repeat on any machine at a given seed.
+
+Release 1.6: a 1474.56 MHz speed grade
+--------------------------------------
+
+A radio unit that carries 32 layers on one 100 MHz carrier needs 2.94 G RE/s,
+and the block's 2.46 G RE/s at 1228.8 MHz falls short. At 1474.56 MHz, twelve
+times the 122.88 Msps sample clock, two REs a cycle give 2.949 G RE/s.
+Release 1.6 is a second grade of the block at that clock: release 1.4's
+function (with the ``CHECKS`` register), ports, register map, outline, pin
+positions and pin order, so that the baseband's floorplan takes either grade,
+in a base layout of its own with every mask new. The 1228.8 MHz grade stays a
+product, and its releases 1.3 to 1.5 build from the same tree to their
+digests.
+
+Names and targets
+~~~~~~~~~~~~~~~~~
+
+========================  =====================================================
+Item                      Fast grade
+========================  =====================================================
+top module                ``tabora_rcb``, as in the base grade
+build                     ``GRADE=fast`` on every make target, in
+                          ``build/fast/``
+sign-off configuration    ``signoff/tabora_rcb_fast.toml``, with its own
+                          limits
+``clk``                   1474.56 MHz, 678.168 ps at SS 0.63 V 100 C with 5%
+                          OCV; setup uncertainty 3% (20.35 ps), hold 8 ps;
+                          hold also at FF, 10 ps kept inside the block
+``cfg_clk``, ``shift``    200 MHz and 100 MHz, as in the base grade
+stream ports, ``func``    input delay 370 ps, output delay 325 ps, as in the
+                          base grade; the scan ports in ``func`` the same
+register port             2.5 ns each way
+SLVT                      at most 35% of cells; flops, clock gates and clock
+                          buffers LVT or RVT
+power on the workload     at most 96 mW, release 1.1's 80 mW at the same
+                          energy per RE (32.6 pJ); macros counted at 6.0 mW
+                          (256x64) and 1.2 mW (32x46), their 1228.8 MHz
+                          figures scaled with the clock
+outline, layers, cells    release 1.3's core and die (at most 30,985 um2),
+                          pins at release 1.0's positions; signals on M1 to
+                          M7; at most 3% static drop; at most 100,000 cells
+function                  release 1.4's, bit-exact and cycle for cycle: 2 RE
+                          per cycle, the unstalled estimate hold exactly 59
+                          cycles
+========================  =====================================================
+
+The stream port budgets do not scale with the period: they are the
+neighbours' clock-to-output and the top's wires in an unchanged floorplan.
+At 678.168 ps setup uncertainty takes 20.35 ps, 5% OCV about 34 ps of the
+clock tree's 337 ps insertion where launch and capture share none of it, and
+a macro read 240 ps derated, as at 813.8 ps.
+
+Sources
+~~~~~~~
+
+The grade's sources are release 1.4's patched copy (``rtl/`` with the
+patches in ``eco/``) with the grade's own RTL diffs from ``fast/``, applied to
+a copy in ``build/fast/src``. A diff may touch ``rtl/`` alone and names the
+failing path class that it fixes. After they are applied, the copy's bench,
+cases, model and design description must equal release 1.4's patched copy
+byte for byte, so the grade is judged by release 1.4's bench unchanged. A
+speed fix keeps the cycle behaviour exactly: it retimes across existing
+registers or restructures between them and adds no stage, because the bench
+holds the unstalled estimate hold at exactly 59 cycles and the output credits
+and the bank write delay rest on the pipeline's depths.
+
+Release 1.6 has no such diff. Release 1.4's RTL met 678.168 ps with the base
+grade's flow: before any repair the placed netlist missed by at most 21 ps
+in four classes (ramp, CORDIC stages, output buffer, one unbuffered fan-out),
+and the flow's threshold swaps and sizing closed them (runs 028 and 029).
+
+Layout
+~~~~~~
+
+The grade's flow is the base grade's, with the grade's constraints
+(``constraints/fast/``) and settings (``flow/fast_settings.tcl``, which follow
+the base grade's ``flow/settings.tcl``). Floorplan, macro places, pins, grid,
+scan (eight chains), clock gating and the tree's settings are the base
+grade's. The only setting that differs besides the constraints is the spare
+groups': the grade's logic uses SLVT, so each group of 27 cells holds five
+SLVT cells, one each of the inverter, buffer, NAND2, NOR2 and XNOR2, in
+place of an LVT or RVT one. Spare flops stay LVT and RVT, as every flop does.
+
+========  ==========  ========  ========  ========
+Kind      Cell        LVT       RVT       SLVT
+========  ==========  ========  ========  ========
+sdfh      SDFHx1      1         1
+inv       INVx1       1         1         1
+buf       BUFx2                 1         1
+and2      AND2x2      1         1
+and3      AND3x1                1
+nand2     NAND2x1               1         1
+nand3     NAND3x1     1         1
+nor2      NOR2x1                1         1
+nor3      NOR3x1                1
+ao21      AO21x1                1
+oai21     OAI21x1               1
+ao22      AO22x1                1
+xnor2     XNOR2x1     1         2         1
+tielo     TIELOx1               3
+========  ==========  ========  ========  ========
+
+Test
+~~~~
+
+The test procedure, test model and fault classes are those of section
+Release 1.5: manufacturing test. ``make atpg GRADE=fast`` writes the grade's
+patterns from its final netlist, with the same checks, and the same target of
+95% internal test coverage. The capture edge still comes two tester cycles
+after the last shift edge, against the core period of 678.168 ps in
+``func``.

@@ -10,7 +10,10 @@ sign-off checks, which their records name. From run 020 on, a row may be release
 judged by its own configuration, and its record says which layout it is. From run 022 on, the
 layout carries spare cells, and from run 024 on a row may be release 1.4's metal-only ECO.
 Run 026 adds the stuck-at patterns of release 1.5, whose figures are in its record, and run 027
-repeats it on a new machine with the release bars that run 026 did not finish.
+repeats it on a new machine with the release bars that run 026 did not finish. From run 028
+on, a row may be the 1474.56 MHz grade (``GRADE=fast``), judged by
+``signoff/tabora_rcb_fast.toml``; its slack is against 678.168 ps, and run 028 ran only the
+sign-off's lock, slack, electrical and power checks.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -42,6 +45,8 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 025  `Release 1.4`_                      sign-off      +28.1  0      +10.4  0         0    17023
 026  `Release 1.5`_                      sign-off      +28.1  0      +10.4  0         0    17023
 027  `Release 1.5 repeated`_             sign-off      +28.1  0      +10.4  0         0    17023
+028  `Fast grade baseline`_              sign-off      +11.9  0      +10.9  0         n/a  17098
+029  `Fast grade first sign-off`_        sign-off      +5.5   0      +10.2  0         0    17111
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -71,3 +76,5 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Release 1.4: 025-release-1.4.rst
 .. _Release 1.5: 026-release-1.5.rst
 .. _Release 1.5 repeated: 027-release-1.5-repeat.rst
+.. _Fast grade baseline: 028-fast-baseline.rst
+.. _Fast grade first sign-off: 029-fast-first-signoff.rst
