@@ -94,7 +94,7 @@ def assign_units(instances):
     return units
 
 
-def power_by_unit(netlist, report):
+def power_by_unit(netlist, report, counts=MACROS):
     instances = read_netlist(netlist)
     units = assign_units(instances)
     totals = collections.Counter()
@@ -109,7 +109,7 @@ def power_by_unit(netlist, report):
                 kind = "reference store" if name.startswith("u_ref.") else \
                     "register file" if row["cell"] == "fakeregfile_32x46" else "accumulation banks"
                 macros[kind] += watts * 1e3
-                counted += MACROS[row["cell"]]
+                counted += counts[row["cell"]]
                 continue
             if name not in units:
                 if watts:
@@ -127,11 +127,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", nargs=3, metavar=("NAME", "NETLIST", "POWER"),
                         required=True, help="a run's name, routed netlist and instances.tsv")
+    parser.add_argument("--macro-mw", action="append", nargs=3, default=[], metavar=("NAME", "MACRO", "MW"),
+                        help="a run's counted figure for one macro, where its grade counts another than the base's")
     args = parser.parse_args()
+
+    names = [name for name, _, _ in args.run]
+    counts = {name: dict(MACROS) for name in names}
+    for name, macro, figure in args.macro_mw:
+        if name not in counts or macro not in MACROS:
+            sys.exit(f"error: --macro-mw {name} {macro}: no such run or macro")
+        counts[name][macro] = float(figure)
 
     columns = []
     for name, netlist, report in args.run:
-        columns.append((name, *power_by_unit(netlist, report)))
+        columns.append((name, *power_by_unit(netlist, report, counts[name])))
 
     rows = [(unit, [column[1][unit] for column in columns]) for unit in UNITS + [TOP, "spare cells", "clock tree"]]
     rows.append(("standard cells, rows above", [sum(column[1].values()) for column in columns]))
