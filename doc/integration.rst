@@ -419,3 +419,112 @@ Configuration rules
   a DMRS beat on any other symbol is dropped and sets ``STATUS`` bit 3
   (``pilot``), so software that configures more DMRS symbols than the block
   supports sees it there. Release 1.1 took such beats as ``dmrs2``.
+
+The 1474.56 MHz grade (release 1.6)
+-----------------------------------
+
+Release 1.6 is a second grade of the block, for a carrier of 32 layers: release 1.4's function,
+ports, register map, outline, pin positions and pin order at 1474.56 MHz (678.168 ps), in a
+base layout of its own. A baseband floorplan takes either grade in the same place. Everything
+above holds for the fast grade too, except what this section gives. Figures are from run 030,
+the release run, unless a row says otherwise; the base grade's are release 1.4's from the same
+run.
+
+Views
+~~~~~
+
+``make views GRADE=fast RUN=NNN`` writes the grade's views into ``build/fast/flow/views/``, as
+for the base grade: GDS, LEF, both netlists, the SPEF, a timing model and the hand-off
+constraints of both modes for each corner, with the Liberty models timed at 678.168 ps, the
+clock insertion table and a manifest. The abstract is byte for byte the base grade's
+(``6f7f98c2...``): the outline, pins, layers and obstructions are the same, so a top's
+placement, pin access and routing over the block need no change. Every other view is new, and
+every mask: the top must take the grade's GDS, netlists, models and constraints, and repeat its
+DRC, LVS, drop and timing for each instance. The netlist holds 1,242 spare cells as the base
+grade's does, five of each group's 27 of them SLVT (specification, section Release 1.6).
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====================================================================
+Item                       Fast grade
+=========================  =====================================================================
+``clk``                    1474.56 MHz from the baseband's 122.88 MHz reference (twelve times),
+                           678.168 ps; ``cfg_clk`` stays 200 MHz
+stream port budgets        unchanged: inputs up to 370 ps after the edge, outputs valid 325 ps
+                           before the next, at the block's pins, so the top's wires and the
+                           neighbours' clock-to-output keep the figures they have at 1228.8 MHz
+                           in a period 135.6 ps shorter
+clock tree                 balance ``clk`` to the grade's insertion table (within 6.2 ps of the
+                           base grade's means) and ``cfg_clk`` to its own, which is 24.5 to
+                           41.7 ps later than the base grade's
+power                      79.5 mW for each instance on the workload, 318 mW for four, against
+                           66.5 mW and 266 mW; at most 96 mW, the base grade's energy per RE
+supply and drop            the same pins and grid; the block's own static drop 0.60% (VDD) and
+                           0.61% (VSS), so 2.4% of the 3% is left for the top's grid
+test                       the grade's own STIL file, chain table and coverage report from
+                           ``make atpg GRADE=fast`` (Tabora-RCB 1.6 release note), 28.3 ms at
+                           100 MHz for one instance or four in parallel
+=========================  =====================================================================
+
+Clock insertion of the fast grade, in ps, as the table in Clocks and resets gives it for the
+base grade, with the base grade's mean beside it:
+
+=======  =======  =====  =====  =====  ==================
+Clock    Corner   Early  Late   Mean   Mean, base grade
+=======  =======  =====  =====  =====  ==================
+clk      slow     268.8  313.6  292.6  298.8
+clk      typical  206.8  239.9  221.9  224.9
+clk      fast     170.3  196.8  181.2  182.5
+cfg_clk  slow     93.5   113.3  106.4  64.7
+cfg_clk  typical  68.2   81.9   77.9   47.1
+cfg_clk  fast     53.9   64.4   62.1   37.6
+=======  =======  =====  =====  =====  ==================
+
+Port skew of ``clk`` at the slow corner is 10.5 ps, within the sign-off's 33.9 ps, and the
+clock slew at the typical corner 36.7 ps, within 60 ps.
+
+Port timing
+~~~~~~~~~~~
+
+Each port group's worst slack in the fast grade against its budget, with the base grade's
+(release 1.4) beside it, at each corner, on the flow's extraction in the views checks
+(``scripts/compare_views.py`` on the two grades' views checks), the fast grade's figure first
+and the base grade's in brackets. Budgets are the same in
+both grades, but the fast grade's period is 678.168 ps, so the setup slack of a stream port is
+what is left of a shorter cycle. The register and scan groups are timed in ``func``.
+
+================  =====  ================  ================  ================
+Port group        Check  Slow, ps          Typical, ps       Fast, ps
+================  =====  ================  ================  ================
+stream inputs     setup  10.6 (43.2)       92.1 (168.8)      136.2 (233.6)
+stream inputs     hold   77.7 (61.8)       46.0 (34.3)       29.8 (17.2)
+s_axis_tready     setup  97.2 (63.2)       166.1 (198.9)     204.5 (267.5)
+s_axis_tready     hold   116.6 (173.0)     73.9 (110.8)      49.9 (74.3)
+stream outputs    setup  80.4 (134.6)      156.2 (244.1)     195.9 (298.0)
+stream outputs    hold   100.7 (114.7)     61.6 (75.4)       37.4 (51.2)
+m_axis_tready     setup  12.6 (65.6)       91.2 (167.9)      128.6 (216.6)
+m_axis_tready     hold   54.2 (63.3)       42.4 (40.0)       32.7 (25.4)
+register inputs   setup  2088.3 (2133.8)   2173.5 (2205.8)   2218.6 (2243.9)
+register inputs   hold   68.2 (69.1)       39.4 (40.5)       24.2 (26.8)
+register outputs  setup  2147.4 (2141.7)   2216.5 (2212.1)   2256.8 (2251.3)
+register outputs  hold   130.7 (121.6)     84.2 (78.2)       57.8 (53.3)
+resets            setup  428.0 (377.2)     451.5 (417.6)     464.0 (439.4)
+scan inputs       setup  5.6 (150.5)       100.0 (244.5)     150.1 (293.0)
+scan inputs       hold   100.4 (72.3)      58.6 (46.9)       34.9 (25.1)
+scan outputs      setup  112.2 (179.9)     185.4 (283.5)     227.1 (331.9)
+scan outputs      hold   84.7 (89.0)       49.3 (63.1)       28.9 (40.0)
+================  =====  ================  ================  ================
+
+The tightest ports at the slow corner are the scan inputs in ``func`` (5.6 ps, the block's worst
+setup path at sign-off, +5.5 ps), the stream inputs (10.6 ps) and ``m_axis_tready`` (12.6 ps).
+A top that cannot hold the 370 ps input budget at 678.168 ps has no margin to borrow there. The
+views check compared all 332 ports at each corner within 0.92 ps of the routed block's own
+timing. The layout report kept at least 24.2 ps of port hold at the fast corner in both modes
+(``cfg_we``).
+
+Layout standing
+~~~~~~~~~~~~~~~
+
+The grade's sign-off DRC reads 63 of the die's 315 windows, as the base grade's does; seeded
+draws on idle cores read more (README, Status), and the whole die was not checked.

@@ -27,43 +27,44 @@ points, with the layout constraints (``scan_en`` free). Before any repair, the g
 placed again as the global placement stage places it and timed with an ideal clock and
 placement parasitics:
 
-=========  ==========  =========  =======  ========  ==========================================
-Class      Unit        Endpoints  Failing  Worst ps  Worst path
-=========  ==========  =========  =======  ========  ==========================================
-other      ``u_drift``  1,840      4        -332.8   ``g_case[8].context_q[0]`` to
-                                                     ``distance_9[1]`` (one register to 96
-                                                     loads, not yet buffered)
-ramp       ``u_phasor`` 3,076      6        -21.2    ``delta_1[3]`` to ``phase_index_2[11]``
-cordic     ``u_drift``  737        1        -5.7     ``g_cordic[5].y_q[17]`` to
-                                                     ``g_cordic[6].y_q[15]``
-output     ``u_out``    6,054      1        -4.1     ``read_select[4]`` to ``m_axis_tdata[101]``
-other      ``u_acc1``   818        0        +4.2     ``add_product_i[9]`` to ``sum_i[31]``
-loop       ``u_corr``   3,944      0        +8.8     ``u_cmul`` product to ``sum_i[19]``
-products   ``u_cmul``   1,826      0        +14.9    ``sum_2[8]`` to ``product_q[18]``
-ports      ``u_out``    102        0        +31.4    ``m_axis_tready`` to ``occupancy[0]``
-checks     ``u_table``  90         0        +56.3    register port address to
-                                                     ``access_rdata[6]`` (the ``CHECKS`` read)
-stream     top          2          0        +85.2    core reset synchronizer to
-                                                     ``s_axis_tready``
-bank       ``u_acc1``   2,640      0        +85.4    bank command word to ``from_command``
-=========  ==========  =========  =======  ========  ==========================================
+============  ============  =========  =======  ========  ==========================================
+Class         Unit          Endpoints  Failing  Worst ps  Worst path
+============  ============  =========  =======  ========  ==========================================
+other         ``u_drift``   1,840      4        -332.8    ``g_case[8].context_q[0]`` to
+                                                          ``distance_9[1]``
+ramp          ``u_phasor``  3,076      6        -21.2     ``delta_1[3]`` to ``phase_index_2[11]``
+cordic        ``u_drift``   737        1        -5.7      ``g_cordic[5].y_q[17]`` to
+                                                          ``g_cordic[6].y_q[15]``
+output        ``u_out``     6,054      1        -4.1      ``read_select[4]`` to
+                                                          ``m_axis_tdata[101]``
+other         ``u_acc1``    818        0        +4.2      ``add_product_i[9]`` to ``sum_i[31]``
+loop          ``u_corr``    3,944      0        +8.8      ``u_cmul`` product to ``sum_i[19]``
+products      ``u_cmul``    1,826      0        +14.9     ``sum_2[8]`` to ``product_q[18]``
+ports         ``u_out``     102        0        +31.4     ``m_axis_tready`` to ``occupancy[0]``
+checks        ``u_table``   90         0        +56.3     register port address to
+                                                          ``access_rdata[6]`` (the ``CHECKS`` read)
+stream        top           2          0        +85.2     core reset synchronizer to
+                                                          ``s_axis_tready``
+bank          ``u_acc1``    2,640      0        +85.4     bank command word to ``from_command``
+============  ============  =========  =======  ========  ==========================================
 
-Twelve endpoints failed, in the ramp (6), the CORDIC stages (1), the output buffer (1) and one
-unbuffered fan-out in ``u_drift`` (4). The plan's figures, scaled from the base grade's slacks
+Twelve endpoints failed, in the ramp (6), the CORDIC stages (1), the output buffer (1) and four
+in ``u_drift``'s distance logic, whose worst path the global placement stage's own repair took to
++19.6 ps (``u_drift``'s other paths after that stage). The plan's figures, scaled from the base grade's slacks
 (the CORDIC about 103 ps short, the products 93 ps, the loop 78 ps, ``s_axis_tready`` 37 ps),
 were far above these: synthesis at the new period maps the arithmetic faster, and the base
 grade's slacks were of a netlist mapped against 813.8 ps with RVT first.
 
 After the flow's own repair at each stage, every class had slack:
 
-===============================  =======  =======  =======  =======  =======  ======  ======
-Worst ps by class                cordic   loop     products  ramp    output   stream  checks
-===============================  =======  =======  =======  =======  =======  ======  ======
-global placement, repaired       +15.5    +25.4    +17.6     +17.8   +67.4    +83.7   +43.6
-clock tree, repaired             +17.4    +17.2    +14.3     +19.0   +7.8     +42.2   +52.5
-global route, repaired           +15.3    +14.3    +18.2     +14.5   +31.2    +64.9   +37.7
-final, flow's extraction         +17.7    +18.3    +22.5     +18.8   +123.6   +76.3   +56.7
-===============================  =======  =======  =======  =======  =======  ======  ======
+===============================  =======  =======  ========  =======  =======  =======  =======
+Worst ps by class                cordic   loop     products  ramp     output   stream   checks
+===============================  =======  =======  ========  =======  =======  =======  =======
+global placement, repaired       +15.5    +25.4    +17.6     +17.8    +67.4    +83.7    +43.6
+clock tree, repaired             +17.4    +17.2    +14.3     +19.0    +7.8     +42.2    +52.5
+global route, repaired           +15.3    +14.3    +18.2     +14.5    +31.2    +64.9    +37.7
+final, flow's extraction         +17.7    +18.3    +22.5     +18.8    +123.6   +76.3    +56.7
+===============================  =======  =======  ========  =======  =======  =======  =======
 
 The stream ports' other paths (``ports`` in the reports, ``build/fast/flow/reports/classes_*.rpt``)
 had +11.2 ps at the final stage, from ``m_axis_tready`` into the output buffer's registers. The

@@ -63,7 +63,7 @@ Check                              Run 029
                                    flops apart
 ``make views-check``               332 ports at each corner within 0.92 ps of the block's own
                                    timing
-``make sim``, ``make sim-netlist``  twelve four-state runs pass on the grade's copy and on its
+``make sim`` and ``sim-netlist``   twelve four-state runs pass on the grade's copy and on its
                                    routed netlist; ``workload``: 128 of 128 unstalled holds took
                                    exactly 59 cycles
 =================================  ===============================================================
