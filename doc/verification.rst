@@ -388,6 +388,13 @@ Each of the project's own checks was seen to fail once on a bad input:
    * - model tests
      - a rounding function that truncated toward zero
      - 14 of 28 tests failed
+   * - fast grade's source step
+     - a diff that sets the bench's ``HOLD_UNSTALLED`` to 60; the same diff
+       with its paths through ``rtl/../tb``; a reference copy whose bench
+       is one byte longer
+     - ``lies outside rtl/``, ``is not a plain path`` and ``differs from
+       release 1.4's patched copy``, exit 1 each; ``fast-source-demo`` in CI
+       and in ``make signoff``
 
 Hand-off views
 --------------
@@ -624,3 +631,30 @@ These weaknesses remain:
   for any stuck value there; the sample of run 026 forces 43 of them.
 - Only the internal patterns are delivered; the ports count is from SAT
   tests confirmed by the tool's fault simulation alone.
+
+The 1474.56 MHz grade in release 1.6
+------------------------------------
+
+The fast grade's function is release 1.4's, and it is judged by release
+1.4's bench, cases and model unchanged: the grade's source step holds its
+copy's ``tb/``, ``tests/cases/``, ``model/`` and ``design.json`` byte for
+byte to release 1.4's patched copy, and release 1.6 applies no RTL diff, so
+the grade's RTL is release 1.4's too. What changes is the clock: the bench
+runs at 678.168 ps (``+period_ns``), in the sign-off's bench and gate-level
+items on ``signoff/tabora_rcb_fast.toml``, in ``make sim GRADE=fast`` and on
+the grade's routed netlist in ``make sim-netlist GRADE=fast``. The bench is
+cycle-based, so its checks of 2 RE per cycle and of the exact 59-cycle hold
+(128 of 128 unstalled holds in the ``workload`` run) read the same at either
+period; the period reaches the gate-level runs and the workload's power.
+
+The pilot check switch's seven faults are written again for the grade's copy
+by its source step (``build/fast/faults``), and each fails the bench there
+(runs 029 and 030). Planted as written for release 1.4, they had changed the
+switch's copy, which the grade's bench does not read, and the sign-off's
+``faults`` item failed all seven (run 029). Coverage and mutants ran on the
+grade's copy with the results of release 1.4's: the same four survivors.
+
+Not run for the grade: any test that a diff in ``fast/`` would need, since
+there is none. A later diff there must pass the equivalence and RTL checks
+against its own RTL, and the bench on the grade's copy, which no longer
+equals release 1.4's RTL once a diff lands.
