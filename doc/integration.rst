@@ -426,9 +426,9 @@ The 1474.56 MHz grade (release 1.6)
 Release 1.6 is a second grade of the block, for a carrier of 32 layers: release 1.4's function,
 ports, register map, outline, pin positions and pin order at 1474.56 MHz (678.168 ps), in a
 base layout of its own. A baseband floorplan takes either grade in the same place. Everything
-above holds for the fast grade too, except what this section gives. Figures are from run 030,
-the release run, unless a row says otherwise; the base grade's are release 1.4's from the same
-run.
+above holds for the fast grade too, except what this section gives. Figures are from run 029,
+whose final DEF, netlist and GDS run 030 rebuilt byte for byte; the base grade's are release
+1.4's. The grade is not yet released: run 030's sign-off of it was cut off.
 
 Views
 ~~~~~
@@ -463,7 +463,7 @@ power                      79.5 mW for each instance on the workload, 318 mW for
 supply and drop            the same pins and grid; the block's own static drop 0.60% (VDD) and
                            0.61% (VSS), so 2.4% of the 3% is left for the top's grid
 test                       the grade's own STIL file, chain table and coverage report from
-                           ``make atpg GRADE=fast`` (Tabora-RCB 1.6 release note), 28.3 ms at
+                           ``make atpg GRADE=fast`` (run 029 record), 28.3 ms at
                            100 MHz for one instance or four in parallel
 =========================  =====================================================================
 

@@ -649,7 +649,7 @@ period; the period reaches the gate-level runs and the workload's power.
 
 The pilot check switch's seven faults are written again for the grade's copy
 by its source step (``build/fast/faults``), and each fails the bench there
-(runs 029 and 030). Planted as written for release 1.4, they had changed the
+(run 029). Planted as written for release 1.4, they had changed the
 switch's copy, which the grade's bench does not read, and the sign-off's
 ``faults`` item failed all seven (run 029). Coverage and mutants ran on the
 grade's copy with the results of release 1.4's: the same four survivors.
