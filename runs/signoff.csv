@@ -15,6 +15,22 @@ tabora_rcb,setup_slack_ns,0.028177
 tabora_rcb,synth_cells,45881
 tabora_rcb,timed_endpoints,63770
 tabora_rcb,wire_length_um,387585
+tabora_rcb_fast,bench_cycles,68539
+tabora_rcb_fast,bench_estimate_latency_cycles,59
+tabora_rcb_fast,bench_re_per_cycle,2
+tabora_rcb_fast,cell_area_um2,10558.4
+tabora_rcb_fast,core_area_um2,29122.6
+tabora_rcb_fast,die_area_um2,30984.4
+tabora_rcb_fast,excepted_endpoints,7520
+tabora_rcb_fast,exceptions,26
+tabora_rcb_fast,hold_slack_ns,0.010232
+tabora_rcb_fast,max_delays_ns,4.49197
+tabora_rcb_fast,period_ns,0.678168
+tabora_rcb_fast,power_mw,79.5351
+tabora_rcb_fast,setup_slack_ns,0.005521
+tabora_rcb_fast,synth_cells,45734
+tabora_rcb_fast,timed_endpoints,63774
+tabora_rcb_fast,wire_length_um,404401
 tabora_rcb_switch,bench_cycles,67066
 tabora_rcb_switch,bench_estimate_latency_cycles,59
 tabora_rcb_switch,bench_re_per_cycle,2
