@@ -13,7 +13,10 @@ Run 026 adds the stuck-at patterns of release 1.5, whose figures are in its reco
 repeats it on a new machine with the release bars that run 026 did not finish. From run 028
 on, a row may be the 1474.56 MHz grade (``GRADE=fast``), judged by
 ``signoff/tabora_rcb_fast.toml``; its slack is against 678.168 ps, and run 028 ran only the
-sign-off's lock, slack, electrical and power checks.
+sign-off's lock, slack, electrical and power checks. Runs 030 and 031 are release runs over all
+three layouts: run 030's row gives release 1.3's figures, since its sign-off of the fast grade
+was cut off, and run 031's gives the fast grade's. Run 032 rebuilt the fast grade alone and ran
+its release bar, which run 031 had lost when the machine was shut down.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -47,6 +50,9 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 027  `Release 1.5 repeated`_             sign-off      +28.1  0      +10.4  0         0    17023
 028  `Fast grade baseline`_              sign-off      +11.9  0      +10.9  0         n/a  17098
 029  `Fast grade first sign-off`_        sign-off      +5.5   0      +10.2  0         0    17111
+030  `Release 1.6 run cut off`_          sign-off      +28.2  0      +10.4  0         0    17023
+031  `Release 1.6`_                      sign-off      +5.5   0      +10.2  0         0    17111
+032  `Release 1.6 fast grade bar`_       sign-off      +5.5   0      +10.2  0         0    17111
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -78,3 +84,6 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Release 1.5 repeated: 027-release-1.5-repeat.rst
 .. _Fast grade baseline: 028-fast-baseline.rst
 .. _Fast grade first sign-off: 029-fast-first-signoff.rst
+.. _Release 1.6 run cut off: 030-release-1.6-cut.rst
+.. _Release 1.6: 031-release-1.6.rst
+.. _Release 1.6 fast grade bar: 032-release-1.6-fast-bar.rst
