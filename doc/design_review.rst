@@ -460,7 +460,7 @@ named by their ``+test`` value.
        RTL diff was needed and the grade's RTL is release 1.4's.
      - baseline, run 028 record; bench ``workload`` on the grade's copy at
        678.168 ps (128 of 128 unstalled holds exactly 59 cycles, 2.000 RE per
-       cycle), run 030
+       cycle), runs 030 and 031
    * - G-2
      - The plan scaled the stream port budgets with the period, to 308.4 ps
        in and 270.9 ps out. They are the neighbours' clock-to-output and the
@@ -474,7 +474,7 @@ named by their ``+test`` value.
        their worst paths run from the core reset synchronizer and had 85 ps
        before repair, so their register and reset branch did not move.
      - sign-off ``sdc`` and ``slack`` items on the grade's configuration;
-       views check and port-group table in the integration notes, run 030
+       views check and port-group table in the integration notes, run 031
    * - G-3
      - The grade's sign-off names the bench in its copy under ``build/fast``,
        and the grade's diffs are applied to that copy, so a diff that also
@@ -491,4 +491,4 @@ named by their ``+test`` value.
        mutants, since its function is release 1.4's.
      - ``make fast-source-demo GRADE=fast`` (a diff that sets the hold to 60,
        the same diff through ``rtl/../tb``, a reference bench one byte
-       longer), in CI and run 030
+       longer), in CI and runs 030 and 031

@@ -427,8 +427,8 @@ Release 1.6 is a second grade of the block, for a carrier of 32 layers: release 
 ports, register map, outline, pin positions and pin order at 1474.56 MHz (678.168 ps), in a
 base layout of its own. A baseband floorplan takes either grade in the same place. Everything
 above holds for the fast grade too, except what this section gives. Figures are from run 029,
-whose final DEF, netlist and GDS run 030 rebuilt byte for byte; the base grade's are release
-1.4's. The grade is not yet released: run 030's sign-off of it was cut off.
+whose final DEF, netlist and GDS release run 031 rebuilt byte for byte and signed off; the base
+grade's are release 1.4's.
 
 Views
 ~~~~~

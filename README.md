@@ -11,7 +11,9 @@ places four copies, one per 100 MHz carrier. Release 1.3 is a new base layout
 of release 1.2's function, with 46 groups of spare cells in its base layers so
 that a later fix can be made in the metal and via layers alone. Release 1.4 is
 such a fix, and release 1.5 adds stuck-at test patterns for release 1.4's
-layout, which it leaves unchanged.
+layout, which it leaves unchanged. Release 1.6 is a second speed grade: release
+1.4's function at 1474.56 MHz, for a carrier of 32 layers, in the same outline
+and pins and a base layout of its own (`GRADE=fast`).
 
 ![Placed and routed tabora_rcb, cells coloured by unit](doc/layout.png)
 
@@ -45,12 +47,14 @@ Each release builds from the commit that was signed off with `make signoff`, whi
 every stage from a clean checkout and runs the sign-off and the project's own checks. At
 release 1.2's commit it builds release 1.1's layout first and then the ECO on it, as that
 commit's README says. The documents that describe a release are those of a later commit, named
-in the Documents column; for releases 1.3 to 1.5 they are those of this tree.
+in the Documents column; for releases 1.3 to 1.6 they are those of this tree.
 
 From release 1.4's commit and this tree, `make` builds release 1.3; `make TARGET ECO=switch`
 builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and makes the
 metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switch` writes release
-1.5's test patterns for it; and `make signoff` signs off both layouts and checks the patterns.
+1.5's test patterns for it. From release 1.6's commit, `make TARGET GRADE=fast` builds the
+1474.56 MHz grade in `build/fast/`, and `make signoff` signs off all three layouts (releases 1.3,
+1.4 and 1.6) and checks both grades' patterns.
 
 | Release | Built and signed off | Run | Documents | What it is |
 |---|---|---|---|---|
@@ -60,12 +64,13 @@ metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switc
 | 1.3 | `e5646a6` | 023 | this tree | new base layout of release 1.2's function, with spare cells |
 | 1.4 | `0228a16` | 025 | this tree | pilot check switch as a metal-only ECO on release 1.3, with its spare cells |
 | 1.5 | `0fd6623` | 026, 027 | this tree | stuck-at test patterns for release 1.4's layout, which is unchanged |
+| 1.6 | `009fd6c` | 031, 032 | this tree | the 1474.56 MHz grade of release 1.4's function, a base layout of its own with its patterns |
 
-The release notes in `doc/` (Tabora-RCB 1.0 to 1.5 release notes) say what each
+The release notes in `doc/` (Tabora-RCB 1.0 to 1.6 release notes) say what each
 holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which
 the metal-only ECO of release 1.4 matches before it starts; the 1.4 release note gives release
-1.4's digests and the masks that changed, and the 1.5 release note the test views, their
-digests and the coverage.
+1.4's digests and the masks that changed, the 1.5 release note the test views, their
+digests and the coverage, and the 1.6 release note the fast grade's digests and test views.
 
 ## Targets and results
 
@@ -136,9 +141,77 @@ In release 1.3 the 1,242 spare cells draw 0.63 uW, all of it leakage; in release
 Release 1.0 drew 101.48 mW on the same workload (run 012), and the specification's section
 Power gives it by unit.
 
+### The 1474.56 MHz grade (release 1.6)
+
+Figures from run 031 (Runs, Release 1.6): `make signoff RUN=031` in a fresh clone of commit
+`009fd6c` with an empty build folder, SIGNOFF PASS on `signoff/tabora_rcb_fast.toml`. Run 032
+rebuilt the grade byte for byte in a fresh clone of `7f53c18` (the release commit with run 031's
+recorded rows) and passed `signoff run --release` on it with the same figures and nothing open. Targets are the grade's locked limits; where a
+row is not listed it is the base grade's target and met as above.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C with 5% OCV | 1474.56 MHz (678.168 ps), uncertainty 20.35 ps | setup slack +5.5 ps, on `scan_in[4]` to its chain's first flop in `func` | run 031 |
+| Hold, FF (and SS, TT) | slack at least 0, 10 ps kept inside the block | +10.2 ps (FF) | run 031 |
+| Hold at the ports, FF | at least 8 ps | +24.2 ps in the layout report | run 031, layout report |
+| Stream ports, `func` | 370 ps in, 325 ps out, as in the base grade | met at every corner | run 031 |
+| Context register file loop | single cycle, no exception, slack at least 0 at SS and FF | setup +6.58 ps (SS), hold +12.72 ps (FF), 5,896 paths each, 0 exceptions | loop report, run 031 |
+| Function | release 1.4's, bit-exact, cycle for cycle | the twelve bench runs on the grade's copy at 678.168 ps; 2.000 RE per cycle, every unstalled estimate hold 59 cycles | run 031 |
+| Sources | release 1.4's patched copy; diffs in `rtl/` only | no diff; bench, cases, model byte for byte release 1.4's | `make fast-source GRADE=fast` and its demo |
+| SLVT share | at most 35% | 10.6% of 61,872 cells (10.4% of the logic cells) | threshold report, run 031 |
+| Power on the workload | at most 96 mW, macros at 6.0 and 1.2 mW | 79.54 mW, of which macros are an estimate; leakage 1.39 mW | run 031 |
+| Static IR drop | at most 3% per rail | 0.60% (VDD), 0.61% (VSS) | run 031 |
+| Clock slew at TT | at most 60 ps | 36.7 ps | run 031 |
+| Outline, pins, layers | release 1.3's core and die, release 1.0's pins, signals M1 to M7 | 30,984 um2; abstract byte for byte the base grade's | run 031 |
+| Cells | at most 100,000 | 45,734 after synthesis, 61,872 placed | run 031 |
+| Spare cells | groups on the grid, part of each of the fastest threshold the logic uses | 46 groups of 27 cells, five of them SLVT | floorplan and chain check, run 031 |
+| Stuck-at test coverage | at least 95%, internal patterns | 95.95% (96.33% collapsed), 1,293 patterns, 28.3 ms at 100 MHz | `make atpg GRADE=fast`, run 031 |
+
+Power by unit, as above (`scripts/power_by_unit.py` with the grade's counted macro figures):
+the standard cells draw 17.10 mW (release 1.4: 14.13), the clock tree 4.13 mW (3.27), the
+macros' timing views 7.24 mW (6.36) and their counted figure 55.20 mW (46.00).
+
 ## Status
 
-**Released as 1.5 and signed off.** Run 026 gave SIGNOFF PASS from a clean checkout of commit
+**Released as 1.6 and signed off.** Run 031 gave SIGNOFF PASS from a clean checkout of commit
+`009fd6c` on all three configurations: release 1.3 and release 1.4 rebuilt to their release
+notes' digests with release 1.5's patterns to theirs, and the 1474.56 MHz grade on
+`signoff/tabora_rcb_fast.toml`. Every project check passed on each layout, the fast grade's
+ATPG and pattern checks among them, and `signoff run --release` passed on both base
+configurations with nothing open. The fast grade's release bar was still running when the
+machine was shut down; run 032 rebuilt the grade on the new machine to the same digests, passed
+its sign-off and every project check again, and passed `signoff run --release` on
+`signoff/tabora_rcb_fast.toml` with nothing open. The Tabora-RCB 1.6 release note gives the fast
+grade's digests, and the run 028 to 032 records how it was closed. Run 030, the first release
+run from `c0f99e3`, signed off releases 1.3 and 1.4 the same way but lost the fast grade's
+sign-off process midway (most likely to memory, with a DRC draw beside it), so run 031 repeated
+the whole run alone.
+
+- Release 1.4's RTL met 678.168 ps with the base grade's flow unchanged (run 028): before any
+  repair the placed netlist missed by at most 21 ps in the ramp, 5.7 ps in the CORDIC stages and
+  4.1 ps in the output buffer, and the flow's threshold swaps and sizing closed every class. So
+  the grade has no RTL diff (`fast/` holds none), and the CORDIC, product and `s_axis_tready`
+  restructurings that the plan listed were not built. The one flow setting of its own is its
+  spare groups, with five SLVT cells each.
+- The margins are thin: setup +5.5 ps at the slow corner on a scan input in `func`, +10.6 ps at
+  the stream inputs and +12.6 ps at `m_axis_tready` on the flow's extraction, hold +10.2 ps at
+  the fast corner against the 10 ps kept inside the block. A top that takes the fast grade has
+  no setup margin to lend at those ports.
+- The fast grade's abstract is byte for byte the base grade's; every other view is new. The
+  integration notes' section on the grade gives the clock insertion (`cfg_clk` 24.5 to 41.7 ps
+  later than the base grade's) and each port group's timing at each corner against the base
+  grade.
+- The fast grade's ATPG leaves 18,960 faults AU (8,464 of them scan enables stuck inactive,
+  shift-only as in release 1.5) and 17 ND; transition faults are not tested, and the patterns
+  were checked in zero-delay simulation only, as for release 1.5.
+- DRC on the fast layout: the sign-off draw and seeded draws 1 to 17 on idle cores were all
+  clean (runs 030 and 031 records). Together they read 223 of the 315 windows and 92 were never
+  read, so the whole die was not checked; `runs/drc-windows-1.6.txt` records which were read.
+- `signoff/pending` is empty. The fast grade adds no row for the bench, gate-level simulation,
+  coverage or mutants, since its function is release 1.4's; the mutant check passes at its bar
+  with the four survivors of 1.0 on the grade's copy too.
+
+**Release 1.5, signed off.** Run 026 gave SIGNOFF PASS from a clean checkout of commit
 `0fd6623` on both configurations, and every project check passed, the ATPG and the checks of
 its patterns among them. CI passed at that commit. Its `signoff run --release` pair was cut off
 when the machine was replaced; run 027 repeated the whole run from the same commit on the new
@@ -234,8 +307,16 @@ with the committed ones, runs the bank analysis, runs the sign-off command's
 lock, design, bench, coverage and mutant checks, and takes the flow through
 detailed placement with its floorplan and spare check, the scan shift
 demonstrations, the equivalence check and the sign-off command's early checks.
-It then runs the ATPG's own tests and the ATPG on the placed netlist, and
-prints its coverage.
+For the 1474.56 MHz grade it writes the grade's copy of the sources and runs
+its demo, the model and case tests and the same sign-off checks on that copy,
+and takes the grade's flow through detailed placement with the floorplan
+check, equivalence and early checks. It then runs the ATPG's own tests and the
+ATPG on the base grade's placed netlist, and prints its coverage. Neither
+grade's routing, sign-off layout checks or ATPG on the routed netlist run in
+CI; `make signoff` runs them. From a fresh clone of the release commit
+`009fd6c`, with no environment but PATH, CI passed ("ci: 10 passed, 0 failed")
+in 49 minutes on a machine that ran run 031's release bars and DRC draws beside
+it (26 minutes before the fast grade's steps, on an idle machine, run 027).
 It ends with a line `ci: N passed, N failed`. The sign-off's fault entries run
 with every full sign-off, not in CI.
 
@@ -257,6 +338,9 @@ Other targets:
 | `make switch-source` | applies the patches in `eco/` to a copy of the sources in `build/switch/src` |
 | `make base-check-demo ECO=switch`, `make switch-edit-demo ECO=switch`, `make splice-demo ECO=switch` | hand the ECO a changed base DEF, a tapped net on a held layer and wiring of an unchanged net, which each must stop |
 | `make atpg ECO=switch` | release 1.5's test model, stuck-at patterns, STIL file, chain table and coverage for release 1.4's netlist |
+| `make TARGET GRADE=fast` | the same target for the 1474.56 MHz grade, in `build/fast/`: `make atpg GRADE=fast` writes its patterns, `make drc-windows GRADE=fast` tallies the DRC windows its runs read |
+| `make fast-source GRADE=fast`, `make fast-source-demo GRADE=fast` | writes the grade's copy of the sources with the diffs in `fast/`, and hands the step a diff that edits the bench, which it must refuse |
+| `make endpoint-classes CLASS_STAGE=STAGE` | setup slack at a saved stage by unit and path class (the fast grade's baseline) |
 | `make atpg-repeat`, `make dft-tests`, `make cell-check`, `make scan-enable-report`, `make pattern-sim`, `make fault-sample` | the patterns' checks: a repeat run, the tool's own tests, every cell kind against the kit's models, `scan_en` arrival against the dead cycle, the STIL file on the gate-level netlist, and forced faults (each but the tests with a `-demo`; `make dft-checks` runs them all) |
 | `make wire-by-layer`, `make clock-arrivals`, `make drc-windows` | compare the ECO's layout with release 1.3's: wire and vias by layer, clock arrival at every sink, and the DRC windows read over the changed nets and used spares, with `DRC_RECORD=FILE` writing which windows were read and `DRC_EARLIER=FILE` counting later draws against such a record (each with a `-demo`) |
 
@@ -286,11 +370,12 @@ ATPG is the project's own, in `dft/`; `make` installs its SAT solvers
 | `dft/` | the test model, the stuck-at ATPG (a C++ fault simulator with SAT test generation) and the STIL writer, with their tests |
 | `tests/cases/` | bench stimulus and expected output, generated by the model, and the planted faults in `faults/` |
 | `eco/` | release 1.4's patches on the sources, its planted faults and its list of used spare cells |
+| `fast/` | the 1474.56 MHz grade's RTL diffs on release 1.4's patched copy (none in release 1.6) |
 | `tb/` | the self-checking testbench |
-| `constraints/` | one SDC per mode |
-| `flow/` | the layout flow's stages and settings, the metal-only ECO's stages (`switch_*`), and release 1.3's record of used spare cells |
+| `constraints/` | one SDC per mode; `constraints/fast/` the 1474.56 MHz grade's functional and layout ones |
+| `flow/` | the layout flow's stages and settings, the fast grade's settings (`fast_settings.tcl`), the metal-only ECO's stages (`switch_*`), and release 1.3's record of used spare cells |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of release 1.3 and of the ECO, their shared rules and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.3, of the ECO and of the fast grade, their shared rules and the locked limits |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
