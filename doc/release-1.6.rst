@@ -121,8 +121,8 @@ Open items
 - The grade's patterns share release 1.5's limits: transition faults, the macros' cells and the
   faults behind the macros are not tested, shift-only AU faults are not counted as detected,
   and the patterns were checked in zero-delay simulation only.
-- DRC: the sign-off reads 63 of the 315 windows. With seeded draws 1 to 17 on the fast layout,
-  all clean, 223 windows were read and 92 never (runs 030 and 031 records), so the whole die
+- DRC: the sign-off reads 63 of the 315 windows. With seeded draws 1 to 73 on the fast layout,
+  all clean, 271 windows were read and 44 never (runs 030 to 032 records), so the whole die
   was not checked.
 - The macros' timing, power and layout are estimates or black boxes with typical-only timing
   views, as in every release.

@@ -77,8 +77,22 @@ DRC draws
 ---------
 
 Once the release bar had passed, seeded draws on the fast layout went on in the run's build, three
-at a time at ``-j 4`` and a low priority: ``signoff run signoff/tabora_rcb_fast.toml --only drc
---seed N --out build/fast/signoff-drc/seedN``, about 11 minutes each. Seeds 18 to 26 were all
-clean (``PASS drc 3 of 3``). ``make drc-windows GRADE=fast DRC_EARLIER=runs/drc-windows-1.6.txt``
-counted them against runs 030 and 031's record: each seed read 1 to 4 windows that no earlier
-draw had read, 243 of the 315 windows in all, 72 never.
+and then four at a time at ``-j 4`` and a low priority, and two at a time while CI ran beside
+them: ``signoff run signoff/tabora_rcb_fast.toml --only drc --seed N --out
+build/fast/signoff-drc/seedN``, about 11 minutes each. Seeds 18 to 73 were all clean (``PASS drc 3
+of 3``); every one that started finished. ``make drc-windows GRADE=fast
+DRC_EARLIER=FILE DRC_RECORD=runs/drc-windows-1.6.txt``, with FILE the record of runs 030 and 031
+(223 windows), counted them and wrote the record again:
+
+::
+
+  build/fast/signoff-drc/seed18/drc: 63 windows, 4 not read before, 227 so far
+  ...
+  build/fast/signoff-drc/seed72/drc: 63 windows, 1 not read before, 270 so far
+  build/fast/signoff-drc/seed73/drc: 63 windows, 1 not read before, 271 so far
+  windows read: 271 of 315, 263 of them by the runs given here
+  tally only, no object listed: 44 of 315 windows never read
+
+The new windows came slowly: 48 over 56 seeds, with no run of more than five seeds without
+one. The 44 never read lie mostly over the bank macros along the south edge and in the east
+column, so the whole die was not checked.

@@ -204,9 +204,12 @@ the whole run alone.
 - The fast grade's ATPG leaves 18,960 faults AU (8,464 of them scan enables stuck inactive,
   shift-only as in release 1.5) and 17 ND; transition faults are not tested, and the patterns
   were checked in zero-delay simulation only, as for release 1.5.
-- DRC on the fast layout: the sign-off draw and seeded draws 1 to 17 on idle cores were all
-  clean (runs 030 and 031 records). Together they read 223 of the 315 windows and 92 were never
+- DRC on the fast layout: the sign-off draw and seeded draws 1 to 73 on idle cores were all
+  clean (runs 030 to 032 records). Together they read 271 of the 315 windows and 44 were never
   read, so the whole die was not checked; `runs/drc-windows-1.6.txt` records which were read.
+  The last 20 draws still found about one new window in two, so neither every window nor a long
+  run of draws with nothing new was reached. Most unread windows lie over the bank macros
+  along the south edge and at the east edge.
 - `signoff/pending` is empty. The fast grade adds no row for the bench, gate-level simulation,
   coverage or mutants, since its function is release 1.4's; the mutant check passes at its bar
   with the four survivors of 1.0 on the grade's copy too.
@@ -316,7 +319,10 @@ grade's routing, sign-off layout checks or ATPG on the routed netlist run in
 CI; `make signoff` runs them. From a fresh clone of the release commit
 `009fd6c`, with no environment but PATH, CI passed ("ci: 10 passed, 0 failed")
 in 49 minutes on a machine that ran run 031's release bars and DRC draws beside
-it (26 minutes before the fast grade's steps, on an idle machine, run 027).
+it (26 minutes before the fast grade's steps, on an idle machine, run 027). From
+a fresh clone of `44744c0`, which adds run records, the recorded rows and
+documents, it passed again in 21 minutes on the machine that ran run 032's DRC
+draws beside it.
 It ends with a line `ci: N passed, N failed`. The sign-off's fault entries run
 with every full sign-off, not in CI.
 
