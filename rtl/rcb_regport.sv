@@ -9,6 +9,7 @@ module rcb_regport (
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
+  input  logic        cfg_core_rst_n,   // core reset, released on cfg_clk
 
   // CORE DOMAIN
   input  logic        clk,
@@ -24,6 +25,7 @@ module rcb_regport (
 );
 
   logic        request_q;        // held from taking a request until cfg_req falls
+  logic        core_request_q;   // held from taking a request until cfg_ack rises
   logic        cfg_ack_q;
   logic        acknowledge_seen;
   logic        write_enable_q;
@@ -58,33 +60,46 @@ module rcb_regport (
   end
 
   // REGISTER-PORT HANDSHAKE
+  // The core's acknowledge is taken only while the core domain is out of reset, so one that was
+  // on its way when the core reset came is never taken. The core's request falls in the cycle
+  // cfg_ack rises, so a core reset after that point never repeats the access, while one before
+  // it leaves the request standing and the core performs the access again.
+  logic acknowledge_taken;
+
+  assign acknowledge_taken = request_q & !cfg_ack_q & acknowledge_seen & cfg_core_rst_n;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       request_q <= 1'b0;
+      core_request_q <= 1'b0;
       cfg_ack_q <= 1'b0;
     end else begin
       request_q <= take | (request_q & (cfg_req | !cfg_ack_q));
-      cfg_ack_q <= (cfg_ack_q & (request_q | acknowledge_seen)) | (request_q & acknowledge_seen);
+      core_request_q <= take | (request_q & !cfg_ack_q & !acknowledge_taken);
+      cfg_ack_q <= acknowledge_taken | (cfg_ack_q & (request_q | acknowledge_seen));
     end
   end
 
   assign cfg_ack = cfg_ack_q & cfg_rst_n;
 
-  // The synchronizer is left out of the register-port reset, so that right after that reset it
-  // still shows the core acknowledge and no request is taken while the core holds it high.
+  // The synchronizer is cleared by the core reset alone. The register-port reset leaves it, so
+  // that right after that reset it still shows the core acknowledge and no request is taken
+  // while the core holds it high.
   rcb_sync u_acknowledge_sync (
     .clk   (cfg_clk),
-    .rst_n (1'b1),
+    .rst_n (cfg_core_rst_n),
     .d     (acknowledge_q),
     .q     (acknowledge_seen)
   );
 
   // READ DATA TO THE REGISTER PORT
+  // Loaded with cfg_ack's rise, from read data that the core has held since before its
+  // acknowledge rose.
   logic response_clock;
 
   rcb_icg u_response_gate (
     .clk         (cfg_clk),
-    .enable      (request_q & !cfg_ack_q & acknowledge_seen),
+    .enable      (acknowledge_taken),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );
@@ -99,7 +114,7 @@ module rcb_regport (
   rcb_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (request_q),
+    .d     (core_request_q),
     .q     (request_seen)
   );
 

@@ -48,6 +48,15 @@ module tabora_rcb #(
     .rst_out_n (core_rst_n)
   );
 
+  // The core reset reaches the register port's side through a synchronizer of its own.
+  logic cfg_core_rst_n;
+
+  rcb_reset_sync u_core_reset_cfg (
+    .clk       (cfg_clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (cfg_core_rst_n)
+  );
+
   rcb_reset_sync u_port_reset (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_n),
@@ -70,6 +79,7 @@ module tabora_rcb #(
     .cfg_wdata      (cfg_wdata),
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
+    .cfg_core_rst_n (cfg_core_rst_n),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .access         (access),

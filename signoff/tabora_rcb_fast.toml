@@ -38,17 +38,17 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain (u_core_reset, u_port_reset)"
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets (u_core_reset and u_core_reset_cfg for rst_n, u_port_reset for cfg_rst_n)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.request_q*", "u_regport.acknowledge_q*"]
+from = ["u_regport.core_request_q*", "u_regport.acknowledge_q*"]
 reason = "the register port request and acknowledge each cross through a two-flop rcb_sync (u_regport.u_request_sync, u_regport.u_acknowledge_sync)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.address_q*", "u_regport.write_data_q*", "u_regport.write_enable_q*", "u_regport.read_data_q*"]
-reason = "address, write data and write enable are held while the synchronized request qualifies them, and read data while the synchronized acknowledge does"
+reason = "address, write data and write enable change only when a request is taken, while the core request is low, and are held until it falls; read data is loaded only while the core acknowledge is low, and cfg_rdata only on an acknowledge synchronized after that load, because the core reset clears the acknowledge synchronizer and holds off the cfg_rdata load"
 
 # In functional mode the scan ports still time against their chain's clock: scan_in reaches only
 # scan inputs, which scan_en = 0 holds off, and scan_out follows the last flop of its chain.
