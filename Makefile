@@ -12,14 +12,15 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_LAYOUT := constraints/layout.sdc
 
 # BUILD FOLDERS
-# With ECO=switch every target below builds release 1.4's pilot check switch instead: the patches
-# in eco/ are applied to a copy of the sources, and the layout is release 1.3's routed database,
-# rebuilt in its own folder and changed in its metal and via layers alone.
-# With GRADE=fast every target builds the 1474.56 MHz grade instead: release 1.4's patched copy of
-# the sources with the grade's own RTL diffs in fast/, its own constraints and flow settings, and
-# a base layout of its own in build/fast/.
+# Both grades are built from the patched copy of the sources in build/switch/src: the sources
+# with the patches in eco/ applied, which add the pilot check switch (release 1.4's function) to
+# the sources and its tests to the bench, cases and model. The copy is laid anew whenever a patch
+# or a patched file changes. By default every target builds the 1228.8 MHz grade in build/flow.
+# With GRADE=fast every target builds the 1474.56 MHz grade instead: the copy with the grade's
+# own RTL diffs in fast/, its own constraints and flow settings, and a layout of its own in
+# build/fast/. The metal-only ECO that made release 1.4 on release 1.3's layout is built from
+# the commit that the README names for it.
 BUILD_ROOT ?= build
-ECO ?=
 GRADE ?=
 BASE_FLOW_DIR := $(BUILD_ROOT)/flow
 SWITCH_DIR := $(BUILD_ROOT)/switch
@@ -28,10 +29,11 @@ FAST_DIR := $(BUILD_ROOT)/fast
 FAST_SOURCE := $(FAST_DIR)/src
 GRADE_ROOT := $(BUILD_ROOT)
 SETTINGS_FILE := flow/settings.tcl
+ifneq ($(ECO),)
+$(error ECO=$(ECO): the metal-only ECO is no longer built here; the README names the commit that builds it)
+endif
 ifneq ($(filter-out fast,$(GRADE)),)
 $(error GRADE=$(GRADE) names no grade; the one other grade is fast)
-else ifeq ($(GRADE)$(ECO),fastswitch)
-$(error GRADE=fast and ECO=switch do not combine: the fast grade is a base layout of its own)
 else ifeq ($(GRADE),fast)
 GRADE_ROOT := $(FAST_DIR)
 FLOW_DIR := $(FAST_DIR)/flow
@@ -47,24 +49,18 @@ SDC_LAYOUT := constraints/fast/layout.sdc
 export GRADE_SETTINGS := flow/fast_settings.tcl
 # Scripts that read the settings as text read the base's and the grade's as one file.
 SETTINGS_FILE := $(FAST_DIR)/settings.tcl
-else ifeq ($(ECO),switch)
-FLOW_DIR := $(SWITCH_DIR)/flow
+else
+FLOW_DIR := $(BASE_FLOW_DIR)
 RTL_FILES := $(addprefix $(SWITCH_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := $(SWITCH_SOURCE)/tb/tabora_rcb_tb.sv
 TB_ARGS += +case_dir=$(SWITCH_SOURCE)/tests/cases
-SIM_DIR := $(SWITCH_DIR)/sim
-SIGNOFF_CONFIG := signoff/$(DESIGN)_switch.toml
-else ifneq ($(ECO),)
-$(error ECO=$(ECO) names no ECO; the one ECO is switch)
-else
-FLOW_DIR := $(BASE_FLOW_DIR)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 endif
 ifneq ($(GRADE),fast)
 GRADE_SETTINGS :=
 unexport GRADE_SETTINGS
 endif
-SPARES_USED := $(if $(filter switch,$(ECO)),eco/spares_used.txt,flow/spares_used.txt)
+SPARES_USED := flow/spares_used.txt
 SYNTH_DIR := $(FLOW_DIR)/synth
 PNR_DIR := $(FLOW_DIR)/pnr
 VIEW_DIR := $(FLOW_DIR)/views
@@ -137,113 +133,46 @@ $(STAMP_DIR)/$(1): $(STAMP_DIR)/$(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE | $
 	  $(STAMP) write $$@ $(PNR_DIR)/$(1).odb $$(inputs); \
 	fi
 endef
-ifeq ($(ECO),switch)
-# SWITCH ECO SOURCES
-# The sources' copy is laid anew whenever a patch or a patched file changes.
+
+# PATCHED SOURCES
+# The copy also holds every fault of tests/cases/faults, rewritten for the copy's paths, and those
+# of eco/faults, in build/switch/faults.
 SWITCH_PATCHES := $(sort $(wildcard eco/*.patch))
 SWITCH_ORIGINALS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*.*)) design.json
-$(SWITCH_DIR)/source.stamp: $(SWITCH_PATCHES) $(SWITCH_ORIGINALS) scripts/eco_design.py FORCE
+BASE_FAULTS := $(sort $(wildcard tests/cases/faults/*.patch))
+SWITCH_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+$(SWITCH_DIR)/source.stamp: $(SWITCH_PATCHES) $(SWITCH_ORIGINALS) $(BASE_FAULTS) $(SWITCH_FAULTS) scripts/eco_design.py FORCE
 	@if $(STAMP) check $@ $(SWITCH_DIR)/design.json $(inputs); then echo "switch source: up to date"; else \
 	  echo "switch source: $(SWITCH_PATCHES)"; \
 	  rm -rf $(SWITCH_SOURCE) && mkdir -p $(SWITCH_SOURCE) && cp -r rtl model tb tests design.json $(SWITCH_SOURCE)/ && \
 	  for patch in $(SWITCH_PATCHES); do patch -s -p1 -d $(SWITCH_SOURCE) < $$patch || exit 1; done && \
 	  python3 scripts/eco_design.py --source $(SWITCH_SOURCE) --out $(SWITCH_DIR)/design.json && \
+	  rm -rf $(SWITCH_DIR)/faults && mkdir -p $(SWITCH_DIR)/faults && \
+	  for fault in $(BASE_FAULTS); do \
+	    sed -E 's#^(diff .*|---|\+\+\+) a/rtl/#\1 a/$(SWITCH_SOURCE)/rtl/#; s# b/rtl/# b/$(SWITCH_SOURCE)/rtl/#g' $$fault \
+	      > $(SWITCH_DIR)/faults/$$(basename $$fault) || exit 1; \
+	  done && \
+	  cp $(SWITCH_FAULTS) $(SWITCH_DIR)/faults/ && \
 	  $(STAMP) write $@ $(SWITCH_DIR)/design.json $(inputs); \
 	fi
 
-$(RTL_FILES) $(TB_FILES): $(SWITCH_DIR)/source.stamp ;
-$(addprefix sim-,$(TB_RUNS)): $(SWITCH_DIR)/source.stamp
-
 switch-source: $(SWITCH_DIR)/source.stamp
 
-# DELIVERED BASE
-# Release 1.3's layout is built by the base flow in its own folder and only read here. The ECO
-# starts only when the rebuilt final DEF, netlist and GDS match the digests of release 1.3's
-# release note. The demo hands the build a copy of the DEF with one byte changed and must see it
-# stop before the edit.
-BASE_NOTE := doc/release-1.3.rst
-BASE_PNR_DIR := $(BASE_FLOW_DIR)/pnr
-BASE_DEF ?= $(BASE_PNR_DIR)/final.def
-CHECK_BASE = python3 scripts/check_base.py --note $(BASE_NOTE) --netlist $(BASE_PNR_DIR)/final.v \
-  --gds $(BASE_FLOW_DIR)/views/$(DESIGN).gds
+ifneq ($(GRADE),fast)
+$(RTL_FILES) $(TB_FILES): $(SWITCH_DIR)/source.stamp ;
+$(addprefix sim-,$(TB_RUNS)) $(TWO_STATE_BUILD)/stamp: $(SWITCH_DIR)/source.stamp
+endif
 
-$(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds: FORCE
-	@$(MAKE) --no-print-directory $@ ECO=
-
-$(STAMP_DIR)/base: $(BASE_FLOW_DIR)/stamps/final $(BASE_FLOW_DIR)/stamps/gds scripts/check_base.py $(BASE_NOTE) FORCE | $(REPORT_DIR)
-	@$(CHECK_BASE) --def $(BASE_DEF) > $(REPORT_DIR)/base.rpt; status=$$?; cat $(REPORT_DIR)/base.rpt; \
-	  test $$status -eq 0 && mkdir -p $(STAMP_DIR) && cp $(REPORT_DIR)/base.rpt $@
-
-.PHONY: base-check-demo
-base-check-demo: $(STAMP_DIR)/base
-	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
-	  open(sys.argv[2], 'wb').write(data)" $(BASE_PNR_DIR)/final.def $(PNR_DIR)/base_changed.def
-	if $(MAKE) --no-print-directory $(STAMP_DIR)/switch_edit ECO=switch BASE_DEF=$(PNR_DIR)/base_changed.def \
-	  > $(LOG_DIR)/base_demo.log 2>&1; then echo "the ECO went on from a DEF with one byte changed"; exit 1; fi
-	grep -E '^(MISMATCH|base check)' $(LOG_DIR)/base_demo.log
-	! grep '^switch edit' $(LOG_DIR)/base_demo.log
-
-# The edit must stop before it connects anything when a tapped net runs on a held layer. The demo
-# holds M5, on which the write data bit's net runs, for that listing alone.
-.PHONY: switch-edit-demo
-switch-edit-demo: $(STAMP_DIR)/base
-	mkdir -p $(FLOW_DIR)/switch_edit_demo
-	if SWITCH_DEMO_HELD="M5 V4" BASE_DIR=$(BASE_PNR_DIR) PNR_DIR=$(FLOW_DIR)/switch_edit_demo REPORT_DIR=$(FLOW_DIR)/switch_edit_demo \
-	  $(RUN_STAGE) flow/switch_edit.tcl > $(LOG_DIR)/switch_edit_demo.log 2>&1; then \
-	  echo "the edit went on with a tapped net on a held layer"; exit 1; fi
-	grep '^Error: nets on held layers would be rewired' $(LOG_DIR)/switch_edit_demo.log
-	test ! -e $(FLOW_DIR)/switch_edit_demo/switch_edit.def
-
-# The splice must refuse wiring of a net that the ECO did not change. The demo hands it release
-# 1.3's routed DEF as the routing session's output, in which every net is wired.
-.PHONY: splice-demo
-splice-demo: $(STAMP_DIR)/switch_route
-	if python3 scripts/splice_routes.py --def $(PNR_DIR)/switch_edit.def --routed $(BASE_PNR_DIR)/final.def \
-	  --nets $(PNR_DIR)/switch_nets.txt --out $(PNR_DIR)/splice_demo.def > $(LOG_DIR)/splice_demo.log 2>&1; then \
-	  echo "the splice took wiring of nets that did not change"; exit 1; fi
-	grep 'wired nets that did not change' $(LOG_DIR)/splice_demo.log
-
-# METAL-ONLY ECO
-# The edit connects spare cells on release 1.3's routed database and writes a DEF with the
-# changed nets unrouted. A scratch session routes those nets alone, every other net held as
-# special wiring, and their wiring is spliced into that DEF, which becomes the final layout.
-ECO_COMMON := flow/settings.tcl flow/switch_settings.tcl flow/util.tcl $(SDC_LAYOUT) $(SDC_FUNC)
-
-$(STAMP_DIR)/switch_edit: $(STAMP_DIR)/base flow/switch_edit.tcl eco/spares_used.txt $(ECO_COMMON) FORCE | $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR)
-	@if $(STAMP) check $@ $(PNR_DIR)/switch_edit.def $(inputs); then echo "switch edit: up to date"; else \
-	  echo "switch edit: flow/switch_edit.tcl"; \
-	  BASE_DIR=$(BASE_PNR_DIR) $(RUN_STAGE) flow/switch_edit.tcl > $(LOG_DIR)/switch_edit.log 2>&1 || { tail -30 $(LOG_DIR)/switch_edit.log; exit 1; }; \
-	  $(STAMP) write $@ $(PNR_DIR)/switch_edit.def $(inputs); \
-	fi
-
-$(STAMP_DIR)/switch_route: $(STAMP_DIR)/switch_edit flow/switch_route.tcl scripts/splice_routes.py flow/switch_settings.tcl FORCE
-	@if $(STAMP) check $@ $(PNR_DIR)/switch_route.def $(inputs); then echo "switch route: up to date"; else \
-	  echo "switch route: flow/switch_route.tcl"; \
-	  $(RUN_STAGE) flow/switch_route.tcl > $(LOG_DIR)/switch_route.log 2>&1 || { tail -30 $(LOG_DIR)/switch_route.log; exit 1; }; \
-	  python3 scripts/splice_routes.py --def $(PNR_DIR)/switch_edit.def --routed $(PNR_DIR)/switch_scratch.def \
-	    --nets $(PNR_DIR)/switch_nets.txt --out $(PNR_DIR)/switch_route.def || exit 1; \
-	  $(STAMP) write $@ $(PNR_DIR)/switch_route.def $(inputs); \
-	fi
-
-$(STAMP_DIR)/final: $(STAMP_DIR)/switch_route $(STAMP_DIR)/synth flow/switch_final.tcl $(ECO_COMMON) FORCE
-	@if $(STAMP) check $@ $(PNR_DIR)/final.odb $(inputs); then echo "final: up to date"; else \
-	  echo "final: flow/switch_final.tcl"; \
-	  BASE_DIR=$(BASE_PNR_DIR) $(RUN_STAGE) flow/switch_final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -30 $(LOG_DIR)/final.log; exit 1; }; \
-	  $(STAMP) write $@ $(PNR_DIR)/final.odb $(inputs); \
-	fi
-else
 ifeq ($(GRADE),fast)
 # FAST GRADE SOURCES
 # Release 1.4's patched copy is written by the switch's source step, and the grade's diffs are
 # applied to a copy of it, laid anew whenever a diff or the patched copy changes. The step stops
 # on a diff outside rtl/ and on any difference in the copy's bench, cases, model or design
 # description.
-# The pilot check switch's faults are written again for the grade's copy, in build/fast/faults.
+# The copy's faults are written again for the grade's copy, in build/fast/faults.
 FAST_PATCHES := $(sort $(wildcard fast/*.patch))
-SWITCH_FAULTS := $(sort $(wildcard eco/faults/*.patch))
 GRADE_SOURCE = python3 scripts/grade_source.py --base $(SWITCH_SOURCE)
-$(FAST_DIR)/source.stamp: $(FAST_PATCHES) $(SWITCH_FAULTS) scripts/grade_source.py scripts/eco_design.py FORCE
-	@$(MAKE) --no-print-directory switch-source ECO= GRADE=
+$(FAST_DIR)/source.stamp: $(FAST_PATCHES) scripts/grade_source.py scripts/eco_design.py $(SWITCH_DIR)/source.stamp FORCE
 	@if $(STAMP) check $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; then echo "fast source: up to date"; else \
 	  echo "fast source: $(FAST_PATCHES)"; mkdir -p $(FAST_DIR); \
 	  $(GRADE_SOURCE) --out $(FAST_SOURCE) $(FAST_PATCHES) > $(FAST_DIR)/source.rpt || { cat $(FAST_DIR)/source.rpt; exit 1; }; \
@@ -251,7 +180,7 @@ $(FAST_DIR)/source.stamp: $(FAST_PATCHES) $(SWITCH_FAULTS) scripts/grade_source.
 	  python3 scripts/eco_design.py --source $(FAST_SOURCE) --out $(FAST_DIR)/design.json --clock clk=$(TB_PERIOD_NS) \
 	    --sdc $(SDC_FUNC) --sdc constraints/shift.sdc && \
 	  rm -rf $(FAST_DIR)/faults && mkdir -p $(FAST_DIR)/faults && \
-	  for fault in $(SWITCH_FAULTS); do \
+	  for fault in $(SWITCH_DIR)/faults/*.patch; do \
 	    sed 's#$(SWITCH_SOURCE)/#$(FAST_SOURCE)/#g' $$fault > $(FAST_DIR)/faults/$$(basename $$fault) || exit 1; \
 	  done && \
 	  $(STAMP) write $@ $(FAST_DIR)/design.json $(inputs) $(SWITCH_DIR)/source.stamp; \
@@ -302,10 +231,6 @@ $(eval $(call stage,detail_route,global_route))
 $(eval $(call stage,eco,detail_route))
 $(eval $(call stage,final,eco))
 
-switch-source:
-	@$(MAKE) --no-print-directory switch-source ECO=switch
-endif
-
 floorplan: $(STAMP_DIR)/grid
 place: $(STAMP_DIR)/detail_place
 route: $(STAMP_DIR)/detail_route
@@ -328,7 +253,7 @@ VIEW_STAMPS := $(STAMP_DIR)/gds $(STAMP_DIR)/lef $(foreach corner,$(VIEW_CORNERS
 
 .PHONY: views-check views-check-demo
 
-views: $(VIEW_DIR)/$(DESIGN)_manifest.txt $(STAMP_DIR)/pictures $(if $(filter switch,$(ECO)),$(STAMP_DIR)/switch_picture)
+views: $(VIEW_DIR)/$(DESIGN)_manifest.txt $(STAMP_DIR)/pictures
 
 # The manifest is written at every call, because the commit and the run can change while the
 # views stay up to date.
@@ -382,16 +307,6 @@ $(STAMP_DIR)/pictures: $(STAMP_DIR)/final flow/pictures.tcl FORCE | $(REPORT_DIR
 	  $(STAMP) write $@ $(REPORT_DIR)/layout.png $(inputs); \
 	fi
 
-# The ECO's used spares and rerouted nets, over the whole block and close up.
-DRAW_SWITCH = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/switch_picture.tcl
-$(STAMP_DIR)/switch_picture: $(STAMP_DIR)/final flow/switch_picture.tcl eco/spares_used.txt FORCE | $(REPORT_DIR)
-	@if $(STAMP) check $@ $(REPORT_DIR)/layout_switch.png $(inputs); then echo "switch picture: up to date"; else \
-	  echo "switch picture: flow/switch_picture.tcl"; \
-	  $(DRAW_SWITCH) > $(LOG_DIR)/switch_picture.log 2>&1 || { tail -20 $(LOG_DIR)/switch_picture.log; exit 1; }; \
-	  grep -q '^Error' $(LOG_DIR)/switch_picture.log && { grep '^Error' $(LOG_DIR)/switch_picture.log; exit 1; }; \
-	  $(STAMP) write $@ $(REPORT_DIR)/layout_switch.png $(inputs); \
-	fi
-
 # VIEWS CHECK
 # The block is read as the top reads it, from its LEF and each corner's model with that corner's
 # hand-off constraints, and every port's slack must come within 2 ps of the routed block's own.
@@ -420,12 +335,9 @@ PLACED_DEF ?= $(PNR_DIR)/detail_place.def
 early: $(STAMP_DIR)/detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(GRADE_ROOT)/signoff-early
 
-# The ECO has no placement stage of its own, so its check reads the final layout with the ECO's
-# own list of used spares.
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(if $(filter switch,$(ECO)),$(BASE_FLOW_DIR),$(FLOW_DIR))/pnr/scan.def --settings $(SETTINGS_FILE) \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(FLOW_DIR)/pnr/scan.def --settings $(SETTINGS_FILE) \
   --spares-used $(SPARES_USED)
-CHECKED_STAGE := $(if $(filter switch,$(ECO)),final,detail_place)
-check-floorplan: $(STAMP_DIR)/$(CHECKED_STAGE) $(SETTINGS_FILE)
+check-floorplan: $(STAMP_DIR)/detail_place $(SETTINGS_FILE)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # The check must reject a layout in which one stream input has moved to the west edge, one
@@ -525,12 +437,12 @@ layout-report-demo: $(STAMP_DIR)/final
 	  echo "layout report passed the bad constraints"; exit 1; fi
 	grep -E '^(UNDER MARGIN|worst port|Error)' $(LOG_DIR)/layout_demo.log | head -8
 
-# RELEASE 1.4 AGAINST RELEASE 1.3
-# The ECO's run record compares its final layout with the base's. These targets read both
-# layouts as built and build neither, so make final runs first with and without ECO=switch.
-# COMPARE_BEFORE and COMPARE_AFTER name other layout folders.
+# ONE LAYOUT AGAINST ANOTHER
+# Run records compare two layouts with these targets, which read both as built and build
+# neither. COMPARE_BEFORE and COMPARE_AFTER name the two layout folders, by default the two
+# grades' (release 1.4's record compared its metal-only ECO with release 1.3 this way).
 COMPARE_BEFORE ?= $(BASE_FLOW_DIR)/pnr
-COMPARE_AFTER ?= $(SWITCH_DIR)/flow/pnr
+COMPARE_AFTER ?= $(FAST_DIR)/flow/pnr
 COMPARE_DIR ?= $(BUILD_ROOT)/compare
 WIRE_BY_LAYER = python3 scripts/wire_by_layer.py --lef $(TECH_LEF)
 REROUTED_NETS := $(COMPARE_DIR)/rerouted_nets.txt
@@ -608,29 +520,19 @@ clock-arrivals-demo: | $(COMPARE_DIR)
 	  echo "clock arrival session ran without its SPEF"; exit 1; fi
 	grep '^Error' $(COMPARE_DIR)/arrivals_demo_missing.log
 
-# DRC windows that the ECO's sign-off runs read, against the nets that it routed again and the
-# spares that it used. Seeded draws go to folders of their own under build/signoff-drc, such as
-# build/signoff-drc/seed1 for --only drc --seed 1. The nets come from wire-by-layer, which runs
-# first. The target fails while a listed net or spare lies in a window that no run read.
-# DRC_RECORD names a file for the record of the windows read (which run read each first), and
-# DRC_EARLIER an earlier record, such as runs/drc-windows-1.4.txt, whose windows count in the
-# tally but not for the listed nets and spares, whose windows the runs given here must read.
+# DRC windows that a grade's sign-off run and its seeded draws read. Seeded draws go to folders of
+# their own under the grade's signoff-drc folder, such as build/signoff-drc/seed1 for --only drc
+# --seed 1. With DRC_NETS or DRC_INSTANCES the target fails while a listed net or instance lies
+# in a window that no run read; without them it counts the windows read. DRC_RECORD names a file
+# for the record of the windows read (which run read each first), and DRC_EARLIER an earlier
+# record of the same layout, whose windows count in the tally.
 DRC_WINDOWS = python3 scripts/drc_windows.py --lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) \
   --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(THREADS)
-# With GRADE=fast the target reads the fast grade's layout, lists no objects and only counts the
-# windows that its sign-off run and the seeded draws under build/fast/signoff-drc read.
-ifeq ($(GRADE),fast)
 DRC_DEF ?= $(PNR_DIR)/final.def
 DRC_NETS ?=
 DRC_INSTANCES ?=
-DRC_TALLY := --tally
-DRC_RUNS ?= $(SIGNOFF_DIR) $(sort $(wildcard $(FAST_DIR)/signoff-drc/*))
-else
-DRC_DEF ?= $(COMPARE_AFTER)/final.def
-DRC_NETS ?= $(REROUTED_NETS)
-DRC_INSTANCES ?= eco/spares_used.txt
-DRC_RUNS ?= $(BUILD_ROOT)/signoff/$(DESIGN)_switch $(sort $(wildcard $(BUILD_ROOT)/signoff-drc/*))
-endif
+DRC_TALLY := $(if $(DRC_NETS)$(DRC_INSTANCES),,--tally)
+DRC_RUNS ?= $(SIGNOFF_DIR) $(sort $(wildcard $(GRADE_ROOT)/signoff-drc/*))
 drc-windows: | $(COMPARE_DIR)
 	$(DRC_WINDOWS) --def $(DRC_DEF) $(if $(DRC_NETS),--nets $(DRC_NETS)) $(if $(DRC_INSTANCES),--instances $(DRC_INSTANCES)) $(DRC_TALLY) \
 	  $(if $(DRC_EARLIER),--earlier $(DRC_EARLIER)) $(if $(DRC_RECORD),--record $(DRC_RECORD)) $(DRC_RUNS) \
@@ -664,7 +566,7 @@ drc-windows-demo: | $(COMPARE_DIR)
 	grep '^ERROR .*holds no DRC window files' $(COMPARE_DIR)/drc_demo_empty.rpt
 
 # MANUFACTURING TEST
-# Stuck-at patterns for the build's delivered netlist (release 1.4's with ECO=switch). The test
+# Stuck-at patterns for the grade's delivered netlist. The test
 # model, fault list and chain table are read from the netlist, the ATPG writes the patterns and
 # their coverage, and the STIL file is what a tester takes. The SAT solver is installed in a
 # Python environment of the build's own. DFT_STAGE and DFT_NETLIST name another netlist, as CI
@@ -784,7 +686,7 @@ fault-sample-demo: $(STAMP_DIR)/atpg
 # A clean checkout rebuilds every stage, then sign-off and the project's own checks all run,
 # and the target fails if any of them does.
 # The four-state bench runs stand for the check that no control output is unknown after reset.
-# Release 1.3 is signed off on its own layout first, then the ECO on its own.
+# The 1228.8 MHz grade is signed off first, then the 1474.56 MHz grade.
 DFT_CHECKS := atpg atpg-repeat dft-tests cell-check cell-check-demo scan-enable-report scan-enable-report-demo \
   pattern-sim pattern-sim-demo fault-sample fault-sample-demo
 
@@ -792,8 +694,7 @@ dft-checks:
 	status=0; for check in $(DFT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 SIGNOFF_CHECKS := sim sim-netlist loop-report scan-shift threshold-report layout-report check-floorplan views-check \
-  $(if $(filter switch,$(ECO)),base-check-demo switch-edit-demo splice-demo $(DFT_CHECKS)) \
-  $(if $(filter fast,$(GRADE)),fast-source-demo $(DFT_CHECKS))
+  $(DFT_CHECKS) $(if $(filter fast,$(GRADE)),fast-source-demo)
 signoff-layout: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
@@ -802,13 +703,12 @@ signoff-layout: views
 	done; \
 	exit $$status
 
-ifneq ($(ECO)$(GRADE),)
+ifneq ($(GRADE),)
 signoff: signoff-layout
 else
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-layout ECO=switch || status=1; \
 	$(MAKE) --no-print-directory signoff-layout GRADE=fast || status=1; \
 	exit $$status
 endif

@@ -34,8 +34,9 @@ set_output_delay {*}$core_clock -max 3000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # CORE CLOCK: RESET
-# rst_n is asserted asynchronously and released through the core reset synchronizer, so the
-# wire to the synchronizer is bounded and has no hold check.
+# rst_n is asserted asynchronously and released through the core reset synchronizer, and
+# through a second one on cfg_clk for the register port's side, so the wires to both are bounded
+# and have no hold check.
 set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n]
 # Removal at the synchronizer is asynchronous by design, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
@@ -58,7 +59,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # REGISTER PORT CROSSING
 # The two clocks stay asynchronous while shifting, and no chain crosses between them. The
 # functional crossing keeps the bounds of functional mode.
-set request_source [get_cells u_regport.request_q*]
+set request_source [get_cells u_regport.core_request_q*]
 set request_sync [get_pins u_regport.u_request_sync.first_stage*/D]
 # The request is bounded to one core period on its way into the core domain.
 set_max_delay -ignore_clock_latency 813.8 -from $request_source -to $request_sync
@@ -75,11 +76,13 @@ set_false_path -hold -from $acknowledge_source -to $acknowledge_sync
 set register_held [get_cells {u_regport.address_q* u_regport.write_data_q* u_regport.write_enable_q*}]
 # Held address, write data and write enable reach the core domain within one core period.
 set_max_delay -ignore_clock_latency 813.8 -from $register_held -to [get_clocks clk]
-# Held address and write data change only while the request is low, so no hold check applies.
+# Held address and write data change only while the core request is low, so no hold check applies.
 set_false_path -hold -from $register_held -to [get_clocks clk]
 
 set core_held [get_cells u_regport.read_data_q*]
 # Held read data crosses to the register port under the same bound.
 set_max_delay -ignore_clock_latency 813.8 -from $core_held -to [get_clocks cfg_clk]
-# Held read data changes only while the acknowledge is low, so no hold check applies.
+# Read data is loaded only while the core acknowledge is low, and cfg_rdata only on an
+# acknowledge synchronized after that load, since the core reset clears the acknowledge
+# synchronizer and holds off the cfg_rdata load. So no hold check applies.
 set_false_path -hold -from $core_held -to [get_clocks cfg_clk]

@@ -27,17 +27,18 @@ regenerate_cases() {
   python3 model/gen_cases.py --output build/ci/cases && diff -r -x faults -x dft tests/cases build/ci/cases
 }
 
-# The pilot check switch's patches are applied to a copy, whose model, cases, bench, coverage and
-# mutants are judged on their own, the last three by the ECO's sign-off configuration.
+# Both grades are built from the patched copy of the sources, whose model, cases, bench,
+# coverage and mutants are judged on their own, the last three by the grade's sign-off
+# configuration.
 switch_function() {
   make switch-source && \
     python3 -m pytest -q build/switch/src/model && \
     rm -rf build/ci/switch-cases && python3 build/switch/src/model/gen_cases.py --output build/ci/switch-cases && \
     diff -r -x faults -x dft build/switch/src/tests/cases build/ci/switch-cases && \
-    signoff run signoff/tabora_rcb_switch.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-switch
+    signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 }
 
-# The fast grade's diffs are applied to release 1.4's patched copy, whose bench, cases and model
+# The fast grade's diffs are applied to the patched copy, whose bench, cases and model
 # the step holds byte for byte; the copy's model and bench are judged again at the grade's clock.
 fast_function() {
   make fast-source GRADE=fast && \
@@ -51,8 +52,7 @@ fast_function() {
 step model python3 -m pytest -q model
 step cases regenerate_cases
 step banks python3 model/bank_analysis.py
-step function signoff run signoff/tabora_rcb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
-step switch-function switch_function
+step function switch_function
 step flow make ci-flow
 step fast-function fast_function
 step fast-flow make ci-flow GRADE=fast

@@ -79,8 +79,36 @@ what = "constant_output"
 names = ["m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[24]", "m_axis_tuser[25]", "m_axis_tuser[26]", "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
 reason = "bits 31:21 of m_axis_tuser are sent as zero (interface, m_axis_tuser)"
 
-# The pilot check switch's faults, written again for the grade's copy by its source step, show that
-# release 1.4's bench judges the copy.
+# The copy's faults, written again for the grade's copy by its source step, show that the
+# patched copy's bench judges the grade's copy.
+
+[[fault]]
+patch = "build/fast/faults/pilot_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_range.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/pilot_clear_write.patch"
+fails = "bench"
 
 [[fault]]
 patch = "build/fast/faults/switch_ignored.patch"
