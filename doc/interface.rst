@@ -212,8 +212,10 @@ during a core reset.
 ``s_axis_tlast`` marks the last beat of an OFDM symbol over all contexts.
 After a symbol that carried any DMRS beat, ``s_axis_tready`` stays low for at
 most 64 cycles, counted from the edge that accepts the ``tlast`` beat to the
-first edge at which ``s_axis_tready`` is high again. The combiner holds the
-next symbol for 64 cycles after each DMRS symbol.
+first edge at which ``s_axis_tready`` is high again. The bound holds with
+admission bubbles too. Only ``m_axis_tready`` held low long enough for the
+output credits to run out can keep ``s_axis_tready`` low for longer. The
+combiner holds the next symbol for 64 cycles after each DMRS symbol.
 
 Users that share one PRB and are sent pair by pair, and runs of users
 narrower than a few pairs, must have accumulator bases whose residues modulo

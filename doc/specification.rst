@@ -44,7 +44,9 @@ Parameters and sizes
      - from an accumulator's read at its bank to its write
    * - estimate hold
      - at most 64 cycles
-     - from the last beat of a DMRS symbol to ``s_axis_tready`` high
+     - from the last beat of a DMRS symbol to ``s_axis_tready`` high,
+       admission bubbles included, unless ``m_axis_tready`` stays low until
+       the output credits run out
 
 The requirements put the block at about 50,000 cells, and synthesis gives
 48,073 (run 012). The sign-off's size figure plans 100,000 cells, twice that
@@ -446,15 +448,15 @@ rises once the last context's ramp entry and state word are written.
 The budget, in cycles, from the accepted ``tlast`` beat to the first cycle with
 ``s_axis_tready`` high:
 
-==========================================================  ======  ======
-Step                                                         Cap     RTL
-==========================================================  ======  ======
-drain: DMRS path from acceptance to the accumulate           12      12
-sweep, one context per cycle                                 32      32
-estimator pipeline                                           15      14
-``s_axis_tready`` register                                   1       1
-total                                                        60      59
-==========================================================  ======  ======
+==========================================================  ==================  ==================
+Step                                                         Cap                 RTL
+==========================================================  ==================  ==================
+drain: DMRS path from acceptance to the accumulate           12                  12
+sweep, one context per cycle                                 ``CONTEXTS``        ``CONTEXTS``
+estimator pipeline                                           15                  14
+``s_axis_tready`` register                                   1                   1
+total                                                        ``CONTEXTS`` + 28   ``CONTEXTS`` + 27
+==========================================================  ==================  ==================
 
 The DMRS path is capped at 12 stages and the estimator at 15, so one context
 per cycle suffices and the single read and write port of the state macro are
@@ -508,10 +510,10 @@ valid low, so a dropped ``tlast`` beat still ends its symbol.
 
 The DMRS path from acceptance to the accumulate is 3 + 9 = 12 cycles, and
 the estimator's first read comes 9 cycles after the ``tlast`` beat's issue.
-The hold is then 12 + 32 + 14 + 1 = 59 cycles by construction when nothing
-stalls the input. Each beat in flight needs an output credit for the 18
-cycles from issue until its credit returns, so 20 credits leave two for short
-drops of ``m_axis_tready``.
+The hold is then 12 + ``CONTEXTS`` + 14 + 1 cycles when nothing stalls the
+input, 59 at 32 contexts and 43 at 16. Each beat in flight needs an output
+credit for the 18 cycles from issue until its credit returns, so 20 credits
+leave two for short drops of ``m_axis_tready``.
 
 Resets
 ------
