@@ -209,6 +209,10 @@ during a core reset.
      -
      - ignored, sent as zero
 
+A context's data beats within a symbol come in ascending subcarrier order,
+because ``m_axis_tlast`` marks the beat of pair ``width - 1`` as its last.
+Its DMRS beats may come in any order.
+
 ``s_axis_tlast`` marks the last beat of an OFDM symbol over all contexts.
 After a symbol that carried any DMRS beat, ``s_axis_tready`` stays low for at
 most 64 cycles, counted from the edge that accepts the ``tlast`` beat to the
@@ -409,7 +413,8 @@ enabled:
   disables it.
 
 Beats for a disabled context are dropped, set ``dropped`` and count in
-``DROP_COUNT``.
+``DROP_COUNT``. A beat for a disabled context that is also out of range sets
+only ``dropped`` and counts once.
 
 Pilot check
 ~~~~~~~~~~~

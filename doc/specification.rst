@@ -87,11 +87,12 @@ with ``sc < first_sc`` or ``x >= width`` is out of range. It is dropped, and the
 RANGE status bit is set. A beat whose context is disabled, or not below
 ``CONTEXTS``, is dropped, and the DROPPED status bit is set. A DMRS beat whose
 symbol is neither ``dmrs1`` nor ``dmrs2`` is a pilot error (release 1.2). It
-is dropped, and the PILOT status bit is set. A beat that is also disabled or
-out of range is judged as in release 1.1 alone, so it sets one bit. All three
-kinds count in the drop counter. Release 1.1 has no pilot check and takes a
-DMRS beat whose symbol is not ``dmrs1`` as ``dmrs2``, so a third DMRS symbol
-runs the drift loop twice in one repetition.
+is dropped, and the PILOT status bit is set. A beat that is both disabled
+and out of range sets only DROPPED, and a pilot error that is also disabled
+or out of range sets only the bit of that cause, so every dropped beat sets
+one bit and counts once in the drop counter. Release 1.1 has no pilot check
+and takes a DMRS beat whose symbol is not ``dmrs1`` as ``dmrs2``, so a third
+DMRS symbol runs the drift loop twice in one repetition.
 
 Repetitions
 ~~~~~~~~~~~
