@@ -280,8 +280,9 @@ The register port is a four-phase request/acknowledge on ``cfg_clk``:
 #. ``cfg_ack`` falls once the core side has finished the handshake. A new
    request starts only after that.
 
-``cfg_ack`` rises within 12 ``cfg_clk`` cycles of ``cfg_req`` when the core
-is out of reset. The access is performed in the core domain in one
+``cfg_ack`` rises within 12 ``cfg_clk`` cycles of ``cfg_req`` rising, and
+falls within 12 ``cfg_clk`` cycles of ``cfg_req`` falling, when the core is
+out of reset. The access is performed in the core domain in one
 ``clk`` cycle, so a read returns the table as it stood at that cycle.
 
 Register map
@@ -467,9 +468,11 @@ Where requests meet
      - beats accepted before the write's core cycle are dropped as disabled,
        later ones are processed
    * - a register access during a core reset
-     - it waits and completes after the core reset. An access that the core
-       had performed before the reset, but not yet acknowledged, is
-       performed again after it, so a write always takes effect
+     - an access whose ``cfg_ack`` had not yet risen waits and is performed
+       after the core reset, even if the core had performed it before, so
+       its write takes effect. An access whose ``cfg_ack`` rose before the
+       core reset is complete and is never performed again, and the reset
+       clears what it wrote
    * - a register access during a register-port reset
      - the handshake is abandoned; a write in flight may or may not take
        effect, and the next request is taken once the core side is idle

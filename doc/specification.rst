@@ -539,9 +539,11 @@ Core reset (``rst_n``) alone:
   rises within four cycles;
 - the memories keep their contents, which have no meaning once the table is
   cleared;
-- a register request waits, and completes once the core domain is out of
-  reset. One that the core had performed but not yet acknowledged is
-  performed again after the reset, so a write always takes effect.
+- a register access whose ``cfg_ack`` had not yet risen waits, and is
+  performed once the core domain is out of reset, even if the core had
+  performed it before the reset, so its write takes effect. An access whose
+  ``cfg_ack`` rose before the core reset is complete, is never performed
+  again, and has what it wrote cleared by the reset.
 
 Register-port reset (``cfg_rst_n``) alone:
 
