@@ -173,9 +173,13 @@ Q apart, at 28 bits with saturation:
 
 A context may be up to 1,024 pairs wide, its reference words wrapping
 modulo 256, so a DMRS symbol can bring 1,024 sums of up to ``2^19`` each and
-the accumulate must saturate. The
-accumulate is one cycle, because DMRS beats of one context can arrive
-back-to-back. The estimator reads an entry and clears it in the same cycle.
+the accumulate must saturate. The sums stay within 28 bits while
+``width * (|x| * |ref| + 2^12)`` is below ``2^39`` for the DMRS REs ``x`` and
+their references ``ref``, for example 1,024 pairs at magnitude 20,000. Beyond
+that a clamped component no longer keeps I and Q in proportion, so the phase
+estimate is biased. The accumulate is one cycle, because DMRS beats of one
+context can arrive back-to-back. The estimator reads an entry and clears it
+in the same cycle.
 
 Phasor
 ~~~~~~
@@ -377,8 +381,10 @@ A context's accumulator area is thus ``12 * width`` pairs from ``acc_base``,
 and its reference area ``width`` words from ``ref_base``. The 1,024 pairs
 therefore hold at most 85 pairs of allocation (170 subcarriers) over all
 contexts streaming at once, for example 32 users of two or three pairs or 14
-users of one PRB. Areas may overlap under the rule given in Banks and
-write-back, and the block does not check them.
+users of one PRB. Accumulator areas may overlap under the rule given in
+Banks and write-back. Reference areas may overlap too, because reference words
+are written and read in beat order from the issue register. The block checks
+neither kind.
 
 Banks and write-back
 ~~~~~~~~~~~~~~~~~~~~
@@ -430,8 +436,9 @@ without admission's bubbles breaking anything.
 
 The output buffer returns one credit to ``rcb_in`` for every beat that leaves
 on ``m_axis``. ``rcb_in`` issues a last-repetition beat only while it holds a
-credit, so ``m_axis_tready`` low never loses data. The buffer is deep enough
-that credits never stall a sustained stream while ``m_axis_tready`` is high.
+credit, so ``m_axis_tready`` low never loses data. Dropped beats and DMRS
+beats take no credit. The buffer is deep enough that credits never stall a
+sustained stream while ``m_axis_tready`` is high.
 
 Estimator schedule
 ~~~~~~~~~~~~~~~~~~
