@@ -101,8 +101,9 @@ the masks M1 to M5 and V1 to V4 are new (Tabora-RCB 1.4 release note).
 
 Firmware: word ``0x803`` is now ``CHECKS``. Bit 0 ``pilot_off`` (read/write, 0 after a core
 reset, kept through a register-port reset) turns the pilot check off; the other bits read as
-zero and ignore writes. In releases 1.2 and 1.3 the word is unmapped. Firmware that must run on
-both can write 0 and read it back: only 1.4 returns the written bit 0.
+zero and ignore writes. In releases 1.2 and 1.3 the word is unmapped and reads 0. Firmware that
+must run on both can write 1 and read it back: only 1.4 returns 1, and its check is then off
+until bit 0 is written 0 again.
 
 Views against release 1.3:
 

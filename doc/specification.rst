@@ -850,8 +850,8 @@ the sign-off's extraction reads a few picoseconds below the flow's. The flow
 therefore repairs port paths against hold budgets 12 ps tighter than the
 interface gives, and the layout report checks the 8 ps in both modes. The
 budgets themselves are unchanged. For the same reason the routed repair
-leaves 10 ps of hold on the block's own paths, so that none is thinner than
-about 8 ps at sign-off.
+leaves 12 ps of hold on the block's own paths on the flow's extraction, so
+that at least 10 ps, the margin kept inside the block, remain at sign-off.
 
 Power
 -----
