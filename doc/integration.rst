@@ -193,13 +193,14 @@ Clocks and resets
   clock. They are asynchronous, and the block handles the crossing itself.
   The top should not time paths between them.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released asynchronously.
-  Each is synchronized inside the block. Either can be used alone. At
-  power-up, assert both. They act at once, with or without a clock, but
-  their release needs the clocks running: each domain leaves reset two
-  cycles of its own clock after its reset rises, in either order.
-  ``s_axis_tready`` rises within four ``clk`` cycles of ``rst_n``'s release,
-  and a register request waits until the core domain is out of reset. The
-  Tabora-RCB specification's section Resets gives what each reset clears.
+  Either can be used alone. At power-up, assert both. They act at once, with
+  or without a clock, but their release needs the clocks running. The block
+  synchronizes ``rst_n`` on both clocks and ``cfg_rst_n`` on ``cfg_clk``, and
+  each domain leaves reset two cycles of its own clock after the reset rises,
+  in either order. ``s_axis_tready`` rises within four ``clk`` cycles of
+  ``rst_n``'s release, and a register access not yet acknowledged waits until
+  that release has reached both clocks. The Tabora-RCB specification's
+  section Resets gives what each reset clears.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 The clock insertion delay to the port registers, early and late at the

@@ -469,10 +469,11 @@ Where requests meet
        later ones are processed
    * - a register access during a core reset
      - an access whose ``cfg_ack`` had not yet risen waits and is performed
-       after the core reset, even if the core had performed it before, so
-       its write takes effect. An access whose ``cfg_ack`` rose before the
-       core reset is complete and is never performed again, and the reset
-       clears what it wrote
+       after the core reset, even if the core had performed it before, and
+       only then acknowledged, so its write takes effect and a read returns
+       the state after the reset. An access whose ``cfg_ack`` rose before
+       the core reset is complete and is never performed again, however
+       long ``cfg_req`` stays high, and the reset clears what it wrote
    * - a register access during a register-port reset
      - the handshake is abandoned; a write in flight may or may not take
        effect, and the next request is taken once the core side is idle

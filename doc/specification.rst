@@ -527,12 +527,19 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop reset
-synchronizer in its own domain. Other flops that need a reset take the
-synchronized reset synchronously. Datapath flops have no reset.
-``s_axis_tready``, ``m_axis_tvalid`` and both sides' acknowledges are each a
-register ANDed with the domain's synchronized reset, so each falls as soon as
-its reset is asserted and no port accepts a transfer in the first cycle of a
-reset.
+synchronizer in every domain that it reaches, two edges of that domain's
+clock after it rises:
+
+- ``rst_n`` through ``u_core_reset`` on ``clk``, and through
+  ``u_core_reset_cfg`` on ``cfg_clk`` for the register port's side of the
+  handshake;
+- ``cfg_rst_n`` through ``u_port_reset`` on ``cfg_clk``.
+
+Other flops that need a reset take the synchronized reset synchronously.
+Datapath flops have no reset. ``s_axis_tready``, ``m_axis_tvalid`` and
+``cfg_ack`` are each a register ANDed with the domain's synchronized reset,
+so each falls as soon as its reset is asserted and no port accepts a
+transfer in the first cycle of a reset.
 
 Core reset (``rst_n``) alone:
 
@@ -546,11 +553,13 @@ Core reset (``rst_n``) alone:
   rises within four cycles;
 - the memories keep their contents, which have no meaning once the table is
   cleared;
-- a register access whose ``cfg_ack`` had not yet risen waits, and is
-  performed once the core domain is out of reset, even if the core had
-  performed it before the reset, so its write takes effect. An access whose
+- a register access whose ``cfg_ack`` had not yet risen when the reset came
+  waits, and is performed once the core domain is out of reset, even if the
+  core had performed it before the reset. Only then is it acknowledged, so its write
+  takes effect and a read returns the state after the reset. An access whose
   ``cfg_ack`` rose before the core reset is complete, is never performed
-  again, and has what it wrote cleared by the reset.
+  again however long ``cfg_req`` stays high, and has what it wrote cleared
+  by the reset.
 
 Register-port reset (``cfg_rst_n``) alone:
 
@@ -564,10 +573,23 @@ Clocks and test
 ---------------
 
 ``clk`` (813.8 ps) runs the whole datapath. ``cfg_clk`` (200 MHz,
-asynchronous to ``clk``) runs only ``rcb_regport``. Only the register-port
-handshake crosses between them: the request and the acknowledge each pass a
-two-flop synchronizer, and address, write data, write enable and read data
-are held stable while the handshake qualifies them.
+asynchronous to ``clk``) runs only ``rcb_regport`` and the two reset
+synchronizers of its side. Only the register-port handshake crosses between
+them, and the core reset also reaches the ``cfg_clk`` side:
+
+- The core sees a request of its own (``core_request_q``), which rises when
+  a request is taken and falls in the cycle ``cfg_ack`` rises. It and the
+  core's acknowledge each pass a two-flop synchronizer.
+- Address, write data and write enable are loaded only when a request is
+  taken, and stay unchanged while the core's request is high.
+- The core loads its read data only while its acknowledge is low.
+  ``cfg_rdata`` is loaded in the cycle ``cfg_ack`` rises, on an acknowledge
+  synchronized after that load, so it takes only read data that no longer
+  changes.
+- The core reset on ``cfg_clk`` (``cfg_core_rst_n``, from
+  ``u_core_reset_cfg``) clears the acknowledge synchronizer and holds off the
+  rise of ``cfg_ack`` and the ``cfg_rdata`` load, so an acknowledge on its
+  way when the core reset comes is never taken.
 
 Clock gates (``rcb_icg``, with their test enable on ``scan_en``) gate the
 context table rows, the ramp entries, the correlation entries, idle pipeline
@@ -1137,7 +1159,7 @@ pattern's load.
   every gate on its clock path are true, and those enables are themselves
   set by the load.
 - ``rst_n`` and ``cfg_rst_n`` are held at the pattern's value through its
-  load, capture and unload. The four reset-synchronizer flops are in no chain
+  load, capture and unload. The reset-synchronizer flops are in no chain
   (they are asserted asynchronously), and within the load their outputs
   settle to the held port's value.
 
