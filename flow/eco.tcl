@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 
 set touched {}

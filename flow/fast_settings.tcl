@@ -4,6 +4,12 @@
 # CONSTRAINTS
 set constraints_func constraints/fast/func.sdc
 
+# ROUTED REPAIR
+# The hold repair keeps 8 ps of setup in hand on the flow's extraction, since sign-off read the
+# stream input m_axis_tready's paths about 3 ps slower than the flow does, and at +1.6 ps they
+# missed there.
+set eco_setup_margin 8
+
 # SPARE CELLS
 # The grade's logic uses SLVT, so part of each group is SLVT: one inverter, buffer, NAND2, NOR2
 # and XNOR2 in place of an LVT or RVT one, with the group's 27 cells as in the base grade. Spare

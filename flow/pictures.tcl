@@ -54,7 +54,7 @@ gui::set_display_controls "Misc/Scale bar" visible false
 
 # Synthesis keeps the unit in the names of registers, clock gates and tie cells only. A
 # highlighted cell is drawn although standard cells are hidden, so any other cell stays out.
-set neutral {u_core_reset u_port_reset u_ref}   ;# reset synchronizers and the reference store's gate
+set neutral {u_core_reset u_core_reset_cfg u_port_reset u_ref}   ;# reset synchronizers and the reference store's gate
 set counts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> unit]} continue

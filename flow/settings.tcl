@@ -74,6 +74,7 @@ set hold_margin 5
 # 10 ps remain at sign-off, since the top's flat timing can read hold inside the block 4 to 6 ps
 # worse than the block alone.
 set eco_hold_margin 12
+set eco_setup_margin 0              ;# setup slack that the routed repair keeps in hand
 
 # ROUTING
 set route_adjustment 0.25
