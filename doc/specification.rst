@@ -1045,10 +1045,11 @@ Same-cycle accesses).
 
 The change of function is a set of patches in ``eco/`` on the RTL, the model,
 the bench and its cases. ``make`` applies them to a copy in
-``build/switch/src``, so that the sources in ``rtl/`` stay release 1.3's and
-``make`` rebuilds its layout from them. ``make ECO=switch`` builds every
-target from the copy instead, and ``signoff/tabora_rcb_switch.toml`` judges
-it with the same limits.
+``build/switch/src``, so that the sources in ``rtl/`` stayed release 1.3's and
+``make`` rebuilt its layout from them. At release 1.4's commit ``make
+ECO=switch`` builds every target from the copy instead, and
+``signoff/tabora_rcb_switch.toml`` judges it with the same limits. From
+release 1.7 on both grades are built from the copy (section Release 1.7).
 
 Logic in spare cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -1251,8 +1252,7 @@ Release 1.6 is a second grade of the block at that clock: release 1.4's
 function (with the ``CHECKS`` register), ports, register map, outline, pin
 positions and pin order, so that the baseband's floorplan takes either grade,
 in a base layout of its own with every mask new. The 1228.8 MHz grade stays a
-product, and its releases 1.3 to 1.5 build from the same tree to their
-digests.
+product.
 
 Names and targets
 ~~~~~~~~~~~~~~~~~
@@ -1281,7 +1281,7 @@ power on the workload     at most 96 mW, release 1.1's 80 mW at the same
 outline, layers, cells    release 1.3's core and die (at most 30,985 um2),
                           pins at release 1.0's positions; signals on M1 to
                           M7; at most 3% static drop; at most 100,000 cells
-function                  release 1.4's, bit-exact and cycle for cycle: 2 RE
+function                  the base grade's, bit-exact and cycle for cycle: 2 RE
                           per cycle, the unstalled estimate hold exactly 59
                           cycles
 ========================  =====================================================
@@ -1295,12 +1295,12 @@ a macro read 240 ps derated, as at 813.8 ps.
 Sources
 ~~~~~~~
 
-The grade's sources are release 1.4's patched copy (``rtl/`` with the
-patches in ``eco/``) with the grade's own RTL diffs from ``fast/``, applied to
-a copy in ``build/fast/src``. A diff may touch ``rtl/`` alone and names the
+The grade's sources are the patched copy (``rtl/`` with the patches in
+``eco/``) with the grade's own RTL diffs from ``fast/``, applied to a copy in
+``build/fast/src``. A diff may touch ``rtl/`` alone and names the
 failing path class that it fixes. After they are applied, the copy's bench,
-cases, model and design description must equal release 1.4's patched copy
-byte for byte, so the grade is judged by release 1.4's bench unchanged. A
+cases, model and design description must equal the patched copy byte for
+byte, so the grade is judged by the base grade's bench unchanged. A
 speed fix keeps the cycle behaviour exactly: it retimes across existing
 registers or restructures between them and adds no stage, because the bench
 holds the unstalled estimate hold at exactly 59 cycles and the output credits
@@ -1351,3 +1351,34 @@ patterns from its final netlist, with the same checks, and the same target of
 95% internal test coverage. The capture edge still comes two tester cycles
 after the last shift edge, against the core period of 678.168 ps in
 ``func``.
+
+Release 1.7: register port under a core reset
+---------------------------------------------
+
+Up to release 1.6 a core reset during a register access could lose a write
+that ``cfg_ack`` then acknowledged, repeat a write that had been
+acknowledged, and let ``cfg_rdata`` be loaded while the core read again. An
+acknowledge already in the synchronizer when ``rst_n`` fell still raised
+``cfg_ack``, and the core saw the master's held request until ``cfg_req``
+fell. Release 1.7 mends the handshake as section Clocks and test describes,
+so that the rule of section Resets holds at any phase of the two clocks and
+for any reset length. The function is otherwise release 1.6's in both grades,
+with the ``CHECKS`` register. Outside a core reset the handshake differs only
+in that ``cfg_ack`` falls sooner after ``cfg_req`` falls, because the core's
+request falls as ``cfg_ack`` rises.
+
+The change is in ``rtl/`` itself, so both grades are laid out again from the
+patched copy in ``build/switch/src``, each a base layout of its own with every
+mask new. Each grade keeps the outline, pin positions, pin order, floorplan,
+grid, scan chains and spare groups of its earlier layout (releases 1.3 and
+1.6). ``make`` builds the 1228.8 MHz
+grade in ``build/flow`` and ``signoff/tabora_rcb.toml`` judges it, with the
+pilot check's and the switch's faults written for the copy. The metal-only
+ECO stages of release 1.4 and their configuration stay in the tree but
+outside the build, and releases 1.0 to 1.6 build from their own release
+commits, which the README names.
+
+The routed repair of the 1474.56 MHz grade keeps 8 ps of setup slack in
+hand on the flow's extraction while it repairs hold, because sign-off read
+the stream input ``m_axis_tready``'s paths about 3 ps slower than the flow
+(run 033).
