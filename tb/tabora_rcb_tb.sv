@@ -940,6 +940,265 @@ module tabora_rcb_tb;
     run_case(name);
   endtask
 
+  // CORE RESET DURING A REGISTER ACCESS
+  // The access is judged by whether cfg_ack rose before rst_n fell. If it did, the access is
+  // complete: a read returns the state before the reset, and a write is cleared by the reset and
+  // never performed again. Otherwise cfg_ack must rise only after rst_n rises, a read returns the
+  // cleared state and a write takes effect. Every field that a trial touches resets to zero.
+  localparam logic [31:0] REF_MASK = 32'h0fff_00ff;
+  localparam real REQUEST_PHASE_WINDOW = 0.15;   // share of the core period
+
+  realtime ack_rise = 0.0;
+  int      trials_acknowledged = 0;
+  int      trials_pending = 0;
+
+  always @(posedge cfg_ack) begin
+    ack_rise = $realtime;
+  end
+
+  // The request rises at the drive point after a cfg_clk edge that follows an idle one, chosen so
+  // that the next edge, which samples it, falls at the given phase of the core clock.
+  task automatic request_at_phase(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input real phase, output realtime sample_edge);
+    int count;
+    count = 0;
+    @(posedge cfg_clk);
+    while (cfg_ack !== 1'b0 || clk_phase($realtime + cfg_period_ns) < phase ||
+           clk_phase($realtime + cfg_period_ns) >= phase + REQUEST_PHASE_WINDOW) begin
+      @(posedge cfg_clk);
+      if (++count > 1000) begin
+        fail($sformatf("no idle cfg_clk edge before clk phase %0.2f", phase));
+        finish_run();
+      end
+    end
+    sample_edge = $realtime + cfg_period_ns;
+    cfg_drive_point();
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    access_is_read = !write;
+  endtask
+
+  // Time from the sampling edge to the rise of cfg_ack, without a reset
+  task automatic ack_latency(input real phase, output real latency);
+    realtime sample_edge;
+    int count;
+    acquire_port();
+    request_at_phase(1'b0, 12'h001, '0, phase, sample_edge);
+    count = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++count > ACK_LIMIT) begin
+        fail($sformatf("no cfg_ack within %0d cfg_clk cycles at clk phase %0.2f", ACK_LIMIT, phase));
+        finish_run();
+      end
+    end while (cfg_ack !== 1'b1);
+    latency = ack_rise - sample_edge;
+    cfg_drive_point();
+    cfg_req = 1'b0;
+    while (cfg_ack !== 1'b0) @(posedge cfg_clk);
+    release_port();
+  endtask
+
+  // rst_n falls fall_delay after the edge that samples the request, or 0.1 ns after the edge at
+  // which the master sees cfg_ack, and the master keeps cfg_req hold_cycles edges after that one.
+  task automatic access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     input logic [31:0] value, input real phase, input real fall_delay,
+                                     input bit fall_on_ack, input int low_cycles, input int hold_cycles,
+                                     output bit acknowledged);
+    realtime request_time;
+    realtime sample_edge;
+    realtime fall_time;
+    realtime rise_time;
+    real offset;
+    bit ack_seen;
+    bit abandoned;
+    int count;
+    logic [31:0] read_data;
+    string trial;
+
+    acquire_port();
+    request_at_phase(write, address, data, phase, sample_edge);
+    request_time = $realtime;
+    ack_seen = 1'b0;
+    abandoned = 1'b0;
+    acknowledged = 1'b0;
+    read_data = 'x;
+
+    fork
+      // Master
+      begin
+        count = 0;
+        do begin
+          @(posedge cfg_clk);
+          count++;
+        end while (cfg_ack !== 1'b1 && count < 1000);
+        if (cfg_ack === 1'b1) begin
+          read_data = cfg_rdata;
+          ack_seen = 1'b1;
+          repeat (hold_cycles) @(posedge cfg_clk);
+        end else begin
+          abandoned = 1'b1;
+        end
+        cfg_drive_point();
+        cfg_req = 1'b0;
+        count = 0;
+        while (cfg_ack !== 1'b0 && count < 200) begin
+          @(posedge cfg_clk);
+          count++;
+        end
+      end
+
+      // Core reset
+      begin
+        if (fall_on_ack) begin
+          wait (ack_seen || abandoned);
+          #0.1;
+        end else begin
+          // Off the cfg_clk edges, where its order against cfg_ack would be a race.
+          offset = fall_delay - cfg_period_ns * $floor(fall_delay / cfg_period_ns);
+          if (offset < 0.005 || offset > cfg_period_ns - 0.005) fall_delay += 0.01;
+          #(sample_edge + fall_delay - $realtime);
+        end
+        acknowledged = cfg_ack === 1'b1 || ack_rise > request_time;
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        repeat (low_cycles - 1) @(posedge clk);
+        core_reset_release();
+        rise_time = $realtime;
+      end
+    join
+    release_port();
+
+    trial = $sformatf("%s %h sampled at clk phase %0.2f, rst_n low for %0d cycles", write ? "write to" : "read of",
+                      address, clk_phase(sample_edge), low_cycles);
+    trial = {trial, $sformatf(" from %0.2f ns after the sampling edge, cfg_req held %0d cycles", fall_time - sample_edge,
+                              hold_cycles)};
+    if (acknowledged) begin
+      trial = {trial, ", cfg_ack before the reset"};
+      trials_acknowledged++;
+    end else begin
+      trial = {trial, ", cfg_ack after it"};
+      trials_pending++;
+    end
+    if (abandoned) begin
+      fail({"no cfg_ack for the ", trial});
+      return;
+    end
+    if (cfg_ack !== 1'b0) fail({"cfg_ack stays high after the ", trial});
+    if (!acknowledged && ack_rise < rise_time) begin
+      fail($sformatf("cfg_ack rose at %0.3f ns, inside the core reset from %0.3f to %0.3f ns (%s)", ack_rise,
+                     fall_time, rise_time, trial));
+    end
+    if (!write && read_data !== (acknowledged ? value : 32'h0)) begin
+      fail($sformatf("read %h, expected %h (%s)", read_data, acknowledged ? value : 32'h0, trial));
+    end
+    check_read(address, (write && !acknowledged) ? value : 32'h0, {"after the ", trial});
+  endtask
+
+  task automatic offer_beat(input logic [31:0] tuser);
+    bit accepted;
+    int count;
+    clk_edge();
+    clk_drive_point();
+    s_axis_tuser = tuser;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    count = 0;
+    do begin
+      clk_edge();
+      accepted = s_axis_tready === 1'b1;
+      clk_drive_point();
+      count++;
+    end while (!accepted && count < 100);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    if (!accepted) fail("a beat before a STATUS read not accepted");
+  endtask
+
+  // A beat for the disabled context sets dropped, a write while it is enabled sets config, and a
+  // beat once it is enabled with width 0 sets range.
+  task automatic raise_status(input int context_index);
+    logic [11:0] base;
+    base = 12'(4 * context_index);
+    register_write(base + 12'd2, 32'h0);
+    offer_beat({23'd0, 4'd3, 5'(context_index)});
+    register_write(base + 12'd2, ENABLE | 32'h0000_00b0);
+    register_write(base, 32'h0001_0000);
+    offer_beat({23'd0, 4'd3, 5'(context_index)});
+    check_read(STATUS, 32'h7, "STATUS before a core reset");
+  endtask
+
+  // The reset falls one and a half cfg_clk periods before cfg_ack would rise, while the core's
+  // acknowledge crosses to cfg_clk, and stays low long after the master could have dropped cfg_req.
+  task automatic access_reset_test();
+    real phases[3] = '{0.05, 0.4, 0.7};
+    real latency;
+    bit acknowledged;
+
+    wait_quiet();
+    core_reset_between_cases();
+    foreach (phases[n]) begin
+      ack_latency(phases[n], latency);
+      $display("cfg_ack %0.2f ns after the sampling edge at clk phase %0.2f", latency, phases[n]);
+
+      access_across_reset(1'b1, 12'h001, 32'h02a4_005a, 32'h02a4_005a, phases[n],
+                          latency - 1.5 * cfg_period_ns, 1'b0, 40, 0, acknowledged);
+      if (acknowledged) fail("cfg_ack rose before the reset meant to cut the CTX_REF write");
+
+      raise_status(0);
+      access_across_reset(1'b0, STATUS, '0, 32'h7, phases[n], latency - 1.5 * cfg_period_ns, 1'b0, 40, 0,
+                          acknowledged);
+      if (acknowledged) fail("cfg_ack rose before the reset meant to cut the STATUS read");
+    end
+  endtask
+
+  // The reset falls at steps across the handshake. Up to one cycle after cfg_ack it cuts a write, a
+  // read of the written field and a STATUS read, with the master dropping cfg_req at once. Later
+  // steps cut writes whose master keeps cfg_req four cycles after cfg_ack.
+  task automatic access_reset_sweep();
+    real phases[5] = '{0.0, 0.2, 0.4, 0.6, 0.8};
+    int lengths[4] = '{3, 5, 6, 40};
+    int held_lengths[2] = '{3, 40};
+    real latency;
+    real delay;
+    bit acknowledged;
+    logic [31:0] value;
+    int step;
+
+    step = 0;
+    trials_acknowledged = 0;
+    trials_pending = 0;
+    foreach (phases[p]) begin
+      ack_latency(phases[p], latency);
+      for (delay = -1.0; delay < latency + cfg_period_ns; delay += 1.1) begin
+        foreach (lengths[n]) begin
+          step++;
+          value = {4'd0, 12'(12'h2a4 + step), 8'd0, 8'(8'h5a + step)};
+          access_across_reset(1'b1, 12'h001, value, value, phases[p], delay, 1'b0, lengths[n], 0, acknowledged);
+          register_write(12'h001, ~value);
+          access_across_reset(1'b0, 12'h001, '0, ~value & REF_MASK, phases[p], delay, 1'b0, lengths[n], 0,
+                              acknowledged);
+          raise_status(0);
+          access_across_reset(1'b0, STATUS, '0, 32'h7, phases[p], delay, 1'b0, lengths[n], 0, acknowledged);
+        end
+      end
+      for (delay = latency; delay < latency + 6.0 * cfg_period_ns; delay += 1.3) begin
+        foreach (held_lengths[n]) begin
+          step++;
+          value = {4'd0, 12'(12'h2a4 + step), 8'd0, 8'(8'h5a + step)};
+          access_across_reset(1'b1, 12'h001, value, value, phases[p], delay, 1'b0, held_lengths[n], 4,
+                              acknowledged);
+        end
+      end
+    end
+    $display("core reset sweep: %0d accesses, cfg_ack before the reset in %0d and after it in %0d",
+             trials_acknowledged + trials_pending, trials_acknowledged, trials_pending);
+    if (trials_acknowledged == 0 || trials_pending == 0) fail("the sweep missed one side of cfg_ack");
+  endtask
+
   // DROP COUNTER SATURATION
   // Beats for a disabled context run DROP_COUNT into its limit, where it must stay.
   task automatic drop_count_test();
@@ -1656,7 +1915,11 @@ module tabora_rcb_tb;
         if (!$value$plusargs("hold_cycles=%d", hold_cycles)) hold_cycles = 0;
         run_case("dr3_bubbles");
       end
-      "core_reset":   core_reset_test("dr1_frame");
+      "core_reset": begin
+        core_reset_test("dr1_frame");
+        access_reset_test();
+        access_reset_sweep();
+      end
       "cfg_reset":    cfg_reset_test("dr2_flags");
       "regport": begin
         run_case("regport");
