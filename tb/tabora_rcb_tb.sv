@@ -1071,8 +1071,9 @@ module tabora_rcb_tb;
     join
     release_port();
 
-    trial = $sformatf("%s %h sampled at clk phase %0.2f, rst_n low for %0d cycles", write ? "write to" : "read of",
-                      address, clk_phase(sample_edge), low_cycles);
+    trial = write ? "write to" : "read of";
+    trial = {trial, $sformatf(" %h sampled at clk phase %0.2f, rst_n low for %0d cycles", address,
+                              clk_phase(sample_edge), low_cycles)};
     trial = {trial, $sformatf(" from %0.2f ns after the sampling edge, cfg_req held %0d cycles", fall_time - sample_edge,
                               hold_cycles)};
     if (acknowledged) begin
