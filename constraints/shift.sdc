@@ -73,6 +73,14 @@ set_max_delay -ignore_clock_latency 813.8 -from $acknowledge_source -to $acknowl
 # The acknowledge synchronizer samples asynchronously, so no hold check applies.
 set_false_path -hold -from $acknowledge_source -to $acknowledge_sync
 
+set reset_source [get_cells u_core_reset_cfg.rst_out_n*]
+set reset_sync [get_pins u_regport.u_cfg_reset_sync.first_stage*/D]
+# The register port side's copy of the core reset returns to the core side the same way, so
+# that the core side leaves the reset after it.
+set_max_delay -ignore_clock_latency 813.8 -from $reset_source -to $reset_sync
+# Its synchronizer samples asynchronously, so no hold check applies.
+set_false_path -hold -from $reset_source -to $reset_sync
+
 set register_held [get_cells {u_regport.address_q* u_regport.write_data_q* u_regport.write_enable_q*}]
 # Held address, write data and write enable reach the core domain within one core period.
 set_max_delay -ignore_clock_latency 813.8 -from $register_held -to [get_clocks clk]
@@ -82,7 +90,7 @@ set_false_path -hold -from $register_held -to [get_clocks clk]
 set core_held [get_cells u_regport.read_data_q*]
 # Held read data crosses to the register port under the same bound.
 set_max_delay -ignore_clock_latency 813.8 -from $core_held -to [get_clocks cfg_clk]
-# Read data is loaded only while the core acknowledge is low, and cfg_rdata only on an
-# acknowledge synchronized after that load, since the core reset clears the acknowledge
-# synchronizer and holds off the cfg_rdata load. So no hold check applies.
+# Read data is loaded only while the core acknowledge is low, and after a core reset the core
+# side reads again only once the register port side has left the reset, so cfg_rdata is never
+# loaded while read data changes and no hold check applies.
 set_false_path -hold -from $core_held -to [get_clocks cfg_clk]

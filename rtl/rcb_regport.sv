@@ -25,7 +25,7 @@ module rcb_regport (
 );
 
   logic        request_q;        // held from taking a request until cfg_req falls
-  logic        core_request_q;   // held from taking a request until cfg_ack rises
+  logic        core_request_q;   // held from taking a request until cfg_ack has risen
   logic        cfg_ack_q;
   logic        acknowledge_seen;
   logic        write_enable_q;
@@ -60,13 +60,15 @@ module rcb_regport (
   end
 
   // REGISTER-PORT HANDSHAKE
-  // The core's acknowledge is taken only while the core domain is out of reset, so one that was
-  // on its way when the core reset came is never taken. The core's request falls in the cycle
-  // cfg_ack rises, so a core reset after that point never repeats the access, while one before
-  // it leaves the request standing and the core performs the access again.
+  // cfg_ack_q alone samples the core reset's asynchronous assertion, so it alone orders the
+  // reset against the acknowledge: an acknowledge that was on its way when the core reset came
+  // is never taken. The core's request follows cfg_ack_q one cycle later, and the core side
+  // stays in reset until this side has left it, so it never sees a request from before that
+  // decision. A core reset after cfg_ack rose never repeats the access, and one before it
+  // leaves the request standing, so the core performs the access again.
   logic acknowledge_taken;
 
-  assign acknowledge_taken = request_q & !cfg_ack_q & acknowledge_seen & cfg_core_rst_n;
+  assign acknowledge_taken = request_q & !cfg_ack_q & acknowledge_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -75,8 +77,8 @@ module rcb_regport (
       cfg_ack_q <= 1'b0;
     end else begin
       request_q <= take | (request_q & (cfg_req | !cfg_ack_q));
-      core_request_q <= take | (request_q & !cfg_ack_q & !acknowledge_taken);
-      cfg_ack_q <= acknowledge_taken | (cfg_ack_q & (request_q | acknowledge_seen));
+      core_request_q <= take | (core_request_q & !cfg_ack_q);
+      cfg_ack_q <= (acknowledge_taken & cfg_core_rst_n) | (cfg_ack_q & (request_q | acknowledge_seen));
     end
   end
 
@@ -93,8 +95,8 @@ module rcb_regport (
   );
 
   // READ DATA TO THE REGISTER PORT
-  // Loaded with cfg_ack's rise, from read data that the core has held since before its
-  // acknowledge rose.
+  // Loaded whenever an acknowledge may be taken, so also on one that the core reset holds off.
+  // The core cannot read again before this side has left the reset, so the data is settled.
   logic response_clock;
 
   rcb_icg u_response_gate (
@@ -110,16 +112,28 @@ module rcb_regport (
 
   // CORE HANDSHAKE
   // One access per request. An access whose request fell meanwhile still completes, but is
-  // not acknowledged.
-  rcb_sync u_request_sync (
+  // not acknowledged. The core side leaves a core reset only once the register port's side has.
+  logic cfg_side_ready;
+  logic core_side_rst_n;
+
+  rcb_sync u_cfg_reset_sync (
     .clk   (clk),
     .rst_n (rst_n),
+    .d     (cfg_core_rst_n),
+    .q     (cfg_side_ready)
+  );
+
+  assign core_side_rst_n = rst_n & cfg_side_ready;
+
+  rcb_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (core_side_rst_n),
     .d     (core_request_q),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_side_rst_n) begin
       access_q <= 1'b0;
       capture_q <= 1'b0;
       acknowledge_q <= 1'b0;

@@ -40,6 +40,18 @@ patch = "build/switch/faults/pilot_clear_write.patch"
 fails = "bench"
 
 [[fault]]
+patch = "build/switch/faults/regport_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/switch/faults/regport_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/switch/faults/regport_core_side.patch"
+fails = "bench"
+
+[[fault]]
 patch = "build/switch/faults/switch_ignored.patch"
 fails = "bench"
 

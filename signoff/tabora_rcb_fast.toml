@@ -38,17 +38,17 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets (u_core_reset and u_core_reset_cfg for rst_n, u_port_reset for cfg_rst_n)"
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets (u_core_reset and u_core_reset_cfg for rst_n, u_port_reset for cfg_rst_n); on cfg_clk the assertion of u_core_reset_cfg is sampled by cfg_ack_q alone, which orders it against the acknowledge, and by the clears of the acknowledge synchronizer, whose output is used a cycle later"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.core_request_q*", "u_regport.acknowledge_q*"]
-reason = "the register port request and acknowledge each cross through a two-flop rcb_sync (u_regport.u_request_sync, u_regport.u_acknowledge_sync)"
+from = ["u_regport.core_request_q*", "u_regport.acknowledge_q*", "u_core_reset_cfg.rst_out_n*"]
+reason = "the register port request and acknowledge each cross through a two-flop rcb_sync (u_regport.u_request_sync, u_regport.u_acknowledge_sync), and the register port side's copy of the core reset returns to the core side through another (u_regport.u_cfg_reset_sync)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.address_q*", "u_regport.write_data_q*", "u_regport.write_enable_q*", "u_regport.read_data_q*"]
-reason = "address, write data and write enable change only when a request is taken, while the core request is low, and are held until it falls; read data is loaded only while the core acknowledge is low, and cfg_rdata only on an acknowledge synchronized after that load, because the core reset clears the acknowledge synchronizer and holds off the cfg_rdata load"
+reason = "address, write data and write enable change only when a request is taken, while the core request is low, and are held until it falls; read data is loaded only while the core acknowledge is low, and after a core reset the core side reads again only once the register port side has left the reset, so cfg_rdata is never loaded while read data changes"
 
 # In functional mode the scan ports still time against their chain's clock: scan_in reaches only
 # scan inputs, which scan_en = 0 holds off, and scan_out follows the last flop of its chain.
@@ -108,6 +108,18 @@ fails = "bench"
 
 [[fault]]
 patch = "build/fast/faults/pilot_clear_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/regport_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/regport_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fast/faults/regport_core_side.patch"
 fails = "bench"
 
 [[fault]]
