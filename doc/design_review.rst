@@ -12,8 +12,9 @@ the R4 cases from building it. The S cases come from the review of release
 review of release 1.4's plan, the pilot check switch as a metal-only ECO.
 The T cases come from the review of release 1.5's plan, stuck-at test
 patterns for release 1.4, and the G cases from the review of release 1.6's
-plan, a 1474.56 MHz speed grade of release 1.4's function. Bench runs are
-named by their ``+test`` value.
+plan, a 1474.56 MHz speed grade of release 1.4's function. The H cases come
+from the review of release 1.7's change to the register port's handshake
+under a core reset. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +493,46 @@ named by their ``+test`` value.
      - ``make fast-source-demo GRADE=fast`` (a diff that sets the hold to 60,
        the same diff through ``rtl/../tb``, a reference bench one byte
        longer), in CI and runs 030 and 031
+   * - H-1
+     - The first mended handshake fed the asynchronous assertion of
+       ``cfg_core_rst_n`` to three samplers on one ``cfg_clk`` edge:
+       ``cfg_ack_q``, ``core_request_q`` and the latch of the ``cfg_rdata``
+       gate. With ``rst_n`` falling 5 ps before the edge that takes the
+       acknowledge, ``cfg_ack_q`` could keep its old value while
+       ``core_request_q`` took the new one: ``cfg_ack`` rose, the request
+       stayed up a cycle, and after a 0.6 ns reset the core wrote again. In a
+       read, ``cfg_ack`` could rise without the load, showing the previous
+       read's data.
+     - medium
+     - ``cfg_ack_q`` alone takes the reset into its next state.
+       ``core_request_q`` follows ``cfg_ack_q`` a cycle later, ``cfg_rdata``
+       loads at every edge at which an acknowledge could be taken, and the
+       core side of the handshake stays in reset until the register port's
+       side has left it (``u_cfg_reset_sync``), so it cannot act on the
+       request or read again within that cycle.
+     - fault entries ``regport_taken``, ``regport_request`` and
+       ``regport_core_side`` (bench ``core_reset``); sign-off ``crossings``
+       and ``constrained`` items, run 034
+   * - H-2
+     - The plan said the rule held at any phase. The order is decided at the
+       ``cfg_clk`` edge by the reset as it reaches ``u_core_reset_cfg``, up to
+       500 ps after the pin: with 300 ps of wire, ``rst_n`` falling 200 ps
+       before the edge left ``cfg_ack`` rising after it, and the write
+       acknowledged was then cleared by the reset.
+     - low
+     - No synchronous design can avoid such a window. The specification's
+       section Resets and the interface's row for a register access during a
+       core reset state it: a reset that arrives after the edge, or within
+       its flop's setup time, counts as after ``cfg_ack``.
+     - documents only; the bench's events have no wire delay
+   * - H-3
+     - A write acknowledged with ``cfg_req`` held high, then a register-port
+       reset, alone or with a core reset: the held request was taken as a
+       new access and the write performed again, which the plan did not say
+       and which a core reset alone never does.
+     - low
+     - The register-port reset abandons the handshake, so a request still
+       high after it is a new one. The specification's section Resets and
+       the interface's row for a register access during a register-port
+       reset say so.
+     - documents only

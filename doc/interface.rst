@@ -473,10 +473,16 @@ Where requests meet
        only then acknowledged, so its write takes effect and a read returns
        the state after the reset. An access whose ``cfg_ack`` rose before
        the core reset is complete and is never performed again, however
-       long ``cfg_req`` stays high, and the reset clears what it wrote
+       long ``cfg_req`` stays high, and the reset clears what it wrote. A
+       ``rst_n`` that falls less than about 500 ps before the ``cfg_clk``
+       edge that raises ``cfg_ack`` may count as after it (specification,
+       section Resets)
    * - a register access during a register-port reset
      - the handshake is abandoned; a write in flight may or may not take
-       effect, and the next request is taken once the core side is idle
+       effect, and the next request is taken once the core side is idle. A
+       ``cfg_req`` still high after the reset is a new request, even if its
+       access was acknowledged before, also with a core reset at the same
+       time
    * - a stream beat in the first cycle after a core reset ends
      - not accepted: ``s_axis_tready`` is low in the first cycle after
        ``rst_n`` rises and rises within four cycles

@@ -559,13 +559,21 @@ Core reset (``rst_n``) alone:
   takes effect and a read returns the state after the reset. An access whose
   ``cfg_ack`` rose before the core reset is complete, is never performed
   again however long ``cfg_req`` stays high, and has what it wrote cleared
-  by the reset.
+  by the reset. The order of the two is decided at the ``cfg_clk`` edge that
+  would raise ``cfg_ack``, by the reset as it arrives at ``u_core_reset_cfg``
+  (up to 500 ps after the pin): a reset that arrives after that edge, or
+  within the setup time of its flop, counts as after ``cfg_ack``;
+- the core side of the handshake leaves the reset only once the register
+  port's side has, about two ``cfg_clk`` cycles after ``rst_n`` rises, so a
+  register access waits that long after a core reset.
 
 Register-port reset (``cfg_rst_n``) alone:
 
 - ``cfg_ack`` falls and the register port's side of the handshake returns to
   idle; it takes a new request only once the core side's acknowledge has
-  fallen;
+  fallen. A ``cfg_req`` still high after the reset is a new request, even
+  if its access was acknowledged before, so that access is performed again,
+  also when a core reset came at the same time;
 - the streams and the table are unaffected, except that a write in flight
   may or may not take effect.
 
@@ -578,18 +586,23 @@ synchronizers of its side. Only the register-port handshake crosses between
 them, and the core reset also reaches the ``cfg_clk`` side:
 
 - The core sees a request of its own (``core_request_q``), which rises when
-  a request is taken and falls in the cycle ``cfg_ack`` rises. It and the
-  core's acknowledge each pass a two-flop synchronizer.
+  a request is taken and falls in the cycle after ``cfg_ack`` rises. It and
+  the core's acknowledge each pass a two-flop synchronizer.
 - Address, write data and write enable are loaded only when a request is
   taken, and stay unchanged while the core's request is high.
 - The core loads its read data only while its acknowledge is low.
-  ``cfg_rdata`` is loaded in the cycle ``cfg_ack`` rises, on an acknowledge
-  synchronized after that load, so it takes only read data that no longer
-  changes.
+  ``cfg_rdata`` is loaded at every ``cfg_clk`` edge at which an acknowledge
+  could be taken, the one that raises ``cfg_ack`` among them.
 - The core reset on ``cfg_clk`` (``cfg_core_rst_n``, from
   ``u_core_reset_cfg``) clears the acknowledge synchronizer and holds off the
-  rise of ``cfg_ack`` and the ``cfg_rdata`` load, so an acknowledge on its
-  way when the core reset comes is never taken.
+  rise of ``cfg_ack``, so an acknowledge on its way when the core reset comes
+  is never taken. ``cfg_ack_q`` is the one flop that samples its assertion,
+  so the acknowledge and the reset are ordered in one place.
+- The core side of the handshake (the request synchronizer and the access,
+  capture and acknowledge flops) stays in reset until ``cfg_core_rst_n`` has
+  risen and passed a two-flop synchronizer back (``u_cfg_reset_sync``). So
+  it never acts on a request from before ``cfg_ack_q``'s decision, and never
+  reads while ``cfg_rdata`` may load.
 
 Clock gates (``rcb_icg``, with their test enable on ``scan_en``) gate the
 context table rows, the ramp entries, the correlation entries, idle pipeline
@@ -1361,11 +1374,13 @@ acknowledged, and let ``cfg_rdata`` be loaded while the core read again. An
 acknowledge already in the synchronizer when ``rst_n`` fell still raised
 ``cfg_ack``, and the core saw the master's held request until ``cfg_req``
 fell. Release 1.7 mends the handshake as section Clocks and test describes,
-so that the rule of section Resets holds at any phase of the two clocks and
-for any reset length. The function is otherwise release 1.6's in both grades,
+so that the rule of section Resets holds for any reset length, with the
+order of the reset and ``cfg_ack`` decided at one flop, as that section
+says. The function is otherwise release 1.6's in both grades,
 with the ``CHECKS`` register. Outside a core reset the handshake differs only
-in that ``cfg_ack`` falls sooner after ``cfg_req`` falls, because the core's
-request falls as ``cfg_ack`` rises.
+in its cycle counts: the core's request falls the cycle after ``cfg_ack``
+rises, and after a core reset the core side waits for the register port's
+side.
 
 The change is in ``rtl/`` itself, so both grades are laid out again from the
 patched copy in ``build/switch/src``, each a base layout of its own with every

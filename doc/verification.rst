@@ -32,7 +32,8 @@ Bench runs
    * - ``core_reset``
      - ``dr1_frame``
      - ``rst_n`` alone in mid-traffic (one cycle and 20 cycles), a beat and a
-       register write in the first cycle after it
+       register write in the first cycle after it, and register accesses cut
+       by ``rst_n`` at every point of the handshake
    * - ``cfg_reset``
      - ``dr2_flags``
      - ``cfg_rst_n`` alone while idle, mid-request and while the
@@ -658,3 +659,68 @@ Not run for the grade: any test that a diff in ``fast/`` would need, since
 there is none. A later diff there must pass the equivalence and RTL checks
 against its own RTL, and the bench on the grade's copy, which no longer
 equals release 1.4's RTL once a diff lands.
+
+Register port under a core reset in release 1.7
+-----------------------------------------------
+
+The ``core_reset`` run checks the rule of the specification's section Resets
+for a register access cut by ``rst_n``, with expected values from that rule
+and the interface's section Where requests meet, at the ports alone. Each
+access is raised so that the ``cfg_clk`` edge that samples it falls at a
+chosen phase of ``clk``. The run first measures the normal latency
+(``cfg_ack`` rises 15 ns after the sampling edge at every phase), then drops
+``rst_n`` at a chosen time after that edge and judges the access by whether
+``cfg_ack`` had risen when ``rst_n`` fell:
+
+- if it had, a read returns the value from before the reset, and a write
+  reads back 0 afterwards, also when the master holds ``cfg_req`` high;
+- if it had not, ``cfg_ack`` must rise only after ``rst_n`` rises, a write
+  must then read back its value and a read must return 0.
+
+Directed trials at three phases drop ``rst_n`` 7.5 ns before ``cfg_ack``
+would rise, while the core's acknowledge crosses, for 40 cycles: a write of
+0x02A4005A to ``CTX_REF`` of context 0, and a ``STATUS`` read with three bits
+set, which must read 0. A sweep covers five phases, resets of 3, 5, 6 and 40
+cycles and falls from 1 ns before the sampling edge to one cycle after
+``cfg_ack`` in 1.1 ns steps, each with a ``CTX_REF`` write, a ``CTX_REF``
+read and a ``STATUS`` read, and falls from ``cfg_ack`` to six cycles after
+it in 1.3 ns steps, as writes whose master holds ``cfg_req`` four cycles:
+1,440 accesses, 540 of them acknowledged before the reset. The switch's bench
+patch adds a ``CHECKS`` write of 1 with ``rst_n`` falling 0.1 ns after the
+edge at which the master sees ``cfg_ack``, at three phases, for 3 and 40
+cycles, with a master that drops ``cfg_req`` at once and one that holds it
+four cycles; ``CHECKS`` must read 0 afterwards.
+
+On release 1.6's register port the run failed 845 checks: reads returning
+the value from before the reset, writes lost after 40-cycle resets,
+acknowledged writes performed again after resets of 3 to 6 cycles, and
+``cfg_ack`` rising inside the reset. ``CHECKS`` read 1 after every 3-cycle
+reset. On the mended register port every run passes in both simulators, on
+the base sources and on the patched copy, and on the copy at 678.168 ps too.
+
+Four faults of the register port are planted in copies
+(``tests/cases/faults/regport_*.patch``). Three fail the ``core_reset`` run
+and are fault entries of both grades' sign-off configurations: the
+acknowledge taken during a core reset, the core's request falling only with
+``cfg_req``, and the core side leaving a core reset without waiting for the
+register port's side. The fourth, the acknowledge synchronizer left out of
+the core reset, passes every run and is a listed miss. ``cfg_ack_q`` takes
+an acknowledge only once the register port's side has left the reset, two
+``cfg_clk`` edges after ``rst_n`` rises, and by then the synchronizer holds
+nothing from before the reset, so only the cycle at which a later request is
+taken changes.
+
+These weaknesses remain:
+
+- The bench sees values, not timing inside a flop. A ``cfg_rdata`` load
+  with mixed bits, and the order decided at ``cfg_ack_q`` when ``rst_n``
+  falls inside its setup window or reaches ``u_core_reset_cfg`` late, rest
+  on the structure that the specification's section Clocks and test gives
+  and on the crossing check.
+- Not covered by the bench: a master that holds ``cfg_req`` longer than four
+  cycles after ``cfg_ack``, and a register-port reset that overlaps a core
+  reset. The design review's own simulations (cases H-1 to H-3) ran these
+  on the mended register port alone, outside the project's bench.
+- The cycle bounds of the interface's section Register port are not checked
+  after a reset.
+
