@@ -10,6 +10,11 @@ set constraints_func constraints/fast/func.sdc
 # missed there.
 set eco_setup_margin 8
 
+# CLOCK TREE
+# The grade's tree met its insertion with clusters of 20 um (337 ps at the tree builder's estimate,
+# run 033), so it keeps them.
+set cts_cluster_diameter 20
+
 # SPARE CELLS
 # The grade's logic uses SLVT, so part of each group is SLVT: one inverter, buffer, NAND2, NOR2
 # and XNOR2 in place of an LVT or RVT one, with the group's 27 cells as in the base grade. Spare

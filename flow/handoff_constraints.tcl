@@ -44,11 +44,18 @@ foreach delay {max min} {
 # A Liberty model's reset arc runs from the clock pin, so it already takes off the clock's
 # insertion delay to the synchronizer. The bound is shortened by the same amount, counted from
 # the clock pin, so that the model meets the block's own bound exactly.
-proc synchronizer_insertion {port} {
-  set end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-  if {$end eq ""} { fail "no timed path from $port" }
-  set clock_path [$end target_clk_path]
-  picoseconds [expr {[$clock_path arrival] - [[$clock_path start_path] arrival]}]
+# A reset that has a synchronizer in each of two domains gets one bound for each clock.
+proc synchronizer_insertions {port} {
+  set insertions {}
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set end [lindex [find_timing_paths -from [get_ports $port] -to [get_clocks $name] -path_delay max] 0]
+    if {$end eq ""} continue
+    set clock_path [$end target_clk_path]
+    dict set insertions $name [picoseconds [expr {[$clock_path arrival] - [[$clock_path start_path] arrival]}]]
+  }
+  if {![dict size $insertions]} { fail "no timed path from $port" }
+  return $insertions
 }
 
 # TRANSLATION
@@ -131,10 +138,17 @@ foreach line $lines {
     }
     lappend kept [format "%s -clock %s -%s %.2f %s" $command $clock $delay $figure $objects]
   } elseif {[regexp {^set_max_delay -ignore_clock_latency ([0-9.]+) -from \[get_ports (\w+)\]$} $line -> bound port]} {
-    set insertion [synchronizer_insertion $port]
-    lappend kept "# The timing model's arc from $port counts from the clock pin, which takes off the synchronizer's"
-    lappend kept "# clock insertion of $insertion ps, so the bound is the block's $bound ps less that figure."
-    lappend kept [format "set_max_delay -ignore_clock_latency %.2f -from \[get_ports %s\]" [expr {$bound - $insertion}] $port]
+    set insertions [synchronizer_insertions $port]
+    dict for {clock insertion} $insertions {
+      lappend kept "# The timing model's arc from $port to $clock counts from the clock pin, which takes off the"
+      lappend kept "# synchronizer's clock insertion of $insertion ps, so the bound is the block's $bound ps less that figure."
+      if {[dict size $insertions] == 1} {
+        lappend kept [format "set_max_delay -ignore_clock_latency %.2f -from \[get_ports %s\]" [expr {$bound - $insertion}] $port]
+      } else {
+        lappend kept [format "set_max_delay -ignore_clock_latency %.2f -from \[get_ports %s\] -to \[get_clocks %s\]" \
+          [expr {$bound - $insertion}] $port $clock]
+      }
+    }
   } elseif {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}} $line]} {
     fail "$source_constraints:$number: no plain figure for: $line"
   } else {

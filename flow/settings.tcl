@@ -64,7 +64,9 @@ set macro_gate_levels 1            ;# tree levels above the nearest leaf's input
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
-set cts_cluster_diameter 20
+# Clusters of up to 30 um: at 20 um the 1228.8 MHz grade's leaves drove 7.8 registers on average
+# against 24 allowed, with slew to spare, and the tree took 10 levels and 412 ps.
+set cts_cluster_diameter 30
 set cts_max_skew 30
 set cts_max_slew 50
 # The fakeram inputs ask for 50 ps of hold at every corner, which the fast corner's repair meets.
