@@ -643,16 +643,20 @@ cell-check-demo: $(STAMP_DIR)/$(DFT_STAGE)
 	grep '^failed kinds: SDFHx1_ASAP7_75t_L$$' $(LOG_DIR)/check_cells_demo.log
 
 # scan_en's latest arrival at every SE and clock-gate test enable pin at the slow corner, against
-# the dead time of the capture procedure. The demo shortens the dead time to 400 ps.
+# the dead time of the capture procedure. The demo shortens the dead time until the worst pin of
+# the layout's own report misses it by 50 ps, so that the bad input is bad for every layout.
 SCAN_ENABLE_REPORT = $(RUN_STAGE) scripts/scan_enable_report.tcl
 scan-enable-report: $(STAMP_DIR)/final
 	$(SCAN_ENABLE_REPORT) > $(LOG_DIR)/scan_enable_report.log 2>&1; status=$$?; \
 	  grep -E '^(pins|worst|latest|scan enable|Error)' $(LOG_DIR)/scan_enable_report.log; exit $$status
 
-scan-enable-report-demo: $(STAMP_DIR)/final
-	if SCAN_EN_DEAD_TIME=400 SCAN_EN_REPORT=$(REPORT_DIR)/scan_enable_demo.rpt $(SCAN_ENABLE_REPORT) \
-	  > $(LOG_DIR)/scan_enable_demo.log 2>&1; then echo "the scan enable report passed a 400 ps dead time"; exit 1; fi
-	grep -E '^(pins missing|Error)' $(LOG_DIR)/scan_enable_demo.log
+scan-enable-report-demo: scan-enable-report
+	dead=$$(awk '/^dead time / {dead = $$3} /^worst slack against the dead time/ {slack = $$7} \
+	  END {if (dead == "" || slack == "") exit 1; printf "%.0f", dead - slack - 50}' $(REPORT_DIR)/scan_enable.rpt) || \
+	  { echo "no dead time or worst slack in $(REPORT_DIR)/scan_enable.rpt"; exit 1; }; \
+	if SCAN_EN_DEAD_TIME=$$dead SCAN_EN_REPORT=$(REPORT_DIR)/scan_enable_demo.rpt $(SCAN_ENABLE_REPORT) \
+	  > $(LOG_DIR)/scan_enable_demo.log 2>&1; then echo "the scan enable report passed a $$dead ps dead time"; exit 1; fi; \
+	echo "dead time $$dead ps"; grep -E '^(pins missing|Error)' $(LOG_DIR)/scan_enable_demo.log
 
 # Every pattern of the STIL file is loaded, captured and unloaded on the delivered netlist with
 # race-free cell models and the macros' models, with the unknown inputs and macro contents filled
