@@ -13,8 +13,8 @@ SDC_LAYOUT := constraints/layout.sdc
 
 # BUILD FOLDERS
 # Both grades are built from the patched copy of the sources in build/switch/src: the sources
-# with the patches in eco/ applied, which add the pilot check switch (release 1.4's function) to
-# the sources and its tests to the bench, cases and model. The copy is laid anew whenever a patch
+# with the patches in eco/ applied, which add the pilot check switch to the sources and its tests
+# to the bench, cases and model. The copy is laid anew whenever a patch
 # or a patched file changes. By default every target builds the 1228.8 MHz grade in build/flow.
 # With GRADE=fast every target builds the 1474.56 MHz grade instead: the copy with the grade's
 # own RTL diffs in fast/, its own constraints and flow settings, and a layout of its own in

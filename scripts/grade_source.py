@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Sources of a speed grade: release 1.4's patched copy with the grade's own RTL diffs applied.
+"""Sources of a speed grade: the patched copy of the sources with the grade's own RTL diffs applied.
 
 The copy of the base sources is laid anew in --out. Each diff may touch files under rtl/ alone
 and must name the failing class that it fixes on a 'Class:' line ahead of its first file. After
 the diffs are applied, the copy's bench, cases, model and design description must equal the
-reference (by default the base copy) byte for byte, so that the grade is judged by release 1.4's
-bench unchanged. Any refusal stops the step with exit status 1.
+reference (by default the base copy) byte for byte, so that the grade is judged by the base
+grade's bench unchanged. Any refusal stops the step with exit status 1.
 """
 import argparse
 import filecmp
@@ -108,7 +108,7 @@ def compare(copy, reference, part):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--base", required=True, help="release 1.4's patched copy of the sources")
+    parser.add_argument("--base", required=True, help="the patched copy of the sources (rtl/ with the patches in eco/)")
     parser.add_argument("--reference", help="copy whose held parts the grade's copy must equal (default: --base)")
     parser.add_argument("--out", required=True, help="folder for the grade's copy, laid anew")
     parser.add_argument("patches", nargs="*", help="the grade's RTL diffs, applied in this order")
@@ -136,9 +136,9 @@ def main():
         held_faults.extend(compare(args.out, reference, part))
     if held_faults:
         for name in held_faults:
-            print(f"ERROR {name} differs from release 1.4's patched copy")
+            print(f"ERROR {name} differs from the reference copy")
         fail(f"{len(held_faults)} held files differ")
-    print(f"held parts equal to release 1.4's patched copy byte for byte: {', '.join(HELD)}")
+    print(f"held parts equal to the reference copy byte for byte: {', '.join(HELD)}")
 
     changed = compare(args.out, args.base, "rtl")
     for name in changed:

@@ -1,5 +1,5 @@
-# The 1228.8 MHz grade: release 1.4's function, with the pilot check switch, built from the patched
-# copy of the sources. Every fault applies to that copy.
+# The 1228.8 MHz grade, built from the patched copy of the sources (rtl/ with the patches in eco/,
+# which add the pilot check switch). Every fault applies to that copy.
 include = ["signoff/tabora_rcb.limits.toml", "signoff/tabora_rcb.common.toml"]
 design = "build/switch/design.json"
 

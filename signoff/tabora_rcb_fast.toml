@@ -1,4 +1,4 @@
-# The 1474.56 MHz grade: release 1.4's function in a base layout of its own. It takes the base
+# The 1474.56 MHz grade: the base grade's function in a base layout of its own. It takes the base
 # grade's macros, scan, crossings, scan port budgets and allowances, with its own functional
 # constraints; the base grade's 80 mW goal does not apply, the grade's 96 mW goal is in its limits.
 include = ["signoff/tabora_rcb_fast.limits.toml"]
