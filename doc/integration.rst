@@ -5,12 +5,13 @@ Tabora-RCB is delivered as one hardened ASAP7 block, ``tabora_rcb``. The
 baseband top places four copies, one per 100 MHz carrier, each between its
 beam combiner (north) and its demapper (south). This note lists what the top
 level needs to know. The ports, stream formats and registers are in the
-Tabora-RCB interface description. Figures are from the release run of
-release 1.3 (run 023) unless a row says otherwise. Release 1.3 is a new base
-layout of release 1.2's function, for the next full-mask tape-out: the block
-was synthesized, placed and routed again with spare cells, so the top must
-take every view again and repeat its DRC, LVS, drop and timing for all four
-instances, as for any new base.
+Tabora-RCB interface description. Figures are those of release 1.7's
+1228.8 MHz grade, from its release run (run 034), unless a row says
+otherwise; section The 1474.56 MHz grade gives the other grade's. Release 1.7
+mends the register port's handshake under a core reset (section Release 1.7)
+and is a new base layout of each grade: both were synthesized, placed and
+routed again, so the top must take every view again and repeat its DRC, LVS,
+drop and timing for all four instances, as for any new base.
 
 Views
 -----
@@ -55,33 +56,34 @@ include the block's clock insertion at that corner, and the clocks must be
 propagated. Exceptions between the block's own registers are left out,
 because the models hold no such path.
 
-Against release 1.2 every view changed but the abstract. Release 1.2 was
-built once from its commit, and its LEF matched the digest in its views
-manifest (``6f7f98c2...``, which is also release 1.1's). Release 1.3's LEF has
-the same digest, byte for byte. The outline, pins, pin order, obstructions and
-supply pins are therefore unchanged.
+Against release 1.4 every view changed but the abstract. Release 1.7's LEF
+has the digest of releases 1.1 to 1.6 (``6f7f98c2...``), byte for byte, in
+both grades, so the outline, pins, pin order, obstructions and supply pins
+are unchanged.
 
 ==========================  ==================================================
-View                        Release 1.3 against release 1.2
+View                        Release 1.7 against release 1.4
 ==========================  ==================================================
 abstract                    unchanged, byte for byte
-GDS                         new base layers and wiring; now written without
-                            time stamps, so that a rebuild gives the same
-                            digest
-netlists                    new, with 1,242 spare cells (section Spare cells)
-timing models, constraints  new; port timing moved as in section Port timing
+GDS                         every layer new: base layers and wiring
+netlists                    new, with the same 1,242 spare cells (section
+                            Spare cells), none of them used
+timing models, constraints  new; port timing moved as in section Port
+                            timing; ``rst_n`` bounded for each clock
+                            (section Clocks and resets)
 parasitics                  new
-clock insertion table       new; ``clk`` later and ``cfg_clk`` earlier
+clock insertion table       new; ``clk`` 2.1 to 6.0 ps later, ``cfg_clk``
+                            within 0.4 ps
 ==========================  ==================================================
 
-The 1.3 release note gives the SHA-256 digests of the final DEF, netlist and
-GDS, and the views manifest those of every view.
+The 1.7 release note gives the SHA-256 digests of the final DEF, netlist and
+GDS of both grades, and the views manifest those of every view.
 
 ``make views-check`` reads the block as the top will, from its LEF and each
 corner's model with that corner's hand-off constraints, and compares every
 port's setup and hold slack with the routed block's own. All 332 port
-checks agree within 0.9 ps at each corner once two effects are taken out,
-which the top should know:
+checks agree within 0.9 ps at each corner in run 034 (1.2 ps in the fast
+grade) once two effects are taken out, which the top should know:
 
 - The block credits the clock path that an output register shares with the
   reference register. The model can't, so output slack read through the
@@ -138,6 +140,29 @@ scan outputs      setup  179.9 (-0.5)      283.5 (-0.3)      331.9 (-0.2)
 The views check compared all 332 ports at each corner within 0.84 ps of the routed block's own
 timing. A top that took release 1.3's views needs no rebalancing for 1.4, but must take the new
 GDS, netlists and models and repeat its DRC and LVS.
+
+Release 1.7: register port under a core reset
+---------------------------------------------
+
+Release 1.7 is a new base layout of each grade with the register port's
+handshake mended (specification, section Release 1.7). Ports, pins, register
+map and stream behaviour are release 1.4's. What the top and its firmware see:
+
+- A register access during a core reset now keeps the rule of the interface's
+  row "a register access during a core reset": an access whose ``cfg_ack``
+  had not yet risen when ``rst_n`` fell is performed after the reset and only
+  then acknowledged, and one whose ``cfg_ack`` rose before is never performed
+  again. Firmware that writes the table while the core is held in reset, as a
+  restart of the radio does, can rely on the write. In releases 1.0 to 1.6
+  such a write could be lost, an acknowledged one repeated, and ``cfg_rdata``
+  loaded while the core read again; the baseband's firmware should not write
+  during a core reset on those releases.
+- Outside a core reset the handshake keeps its bounds (``cfg_ack`` rises and
+  falls within 12 ``cfg_clk`` cycles of ``cfg_req``), but its exact cycle
+  counts within them may differ from release 1.4's (specification, section
+  Release 1.7), so a top's bench should expect the bounds, not 1.4's counts.
+- ``rst_n`` now reaches a synchronizer on ``cfg_clk`` too, with a bound of its
+  own in the hand-off constraints (section Clocks and resets).
 
 Size and pins
 -------------
@@ -201,33 +226,41 @@ Clocks and resets
   ``rst_n``'s release, and a register access not yet acknowledged waits until
   that release has reached both clocks. The Tabora-RCB specification's
   section Resets gives what each reset clears.
+- ``rst_n`` reaches a reset synchronizer on each clock (``u_core_reset`` on
+  ``clk`` and ``u_core_reset_cfg`` on ``cfg_clk``), so the hand-off
+  constraints bound its wire once for each clock: 500 ps from the port less
+  that synchronizer's clock insertion at the corner (``set_max_delay
+  -ignore_clock_latency ... -to [get_clocks clk]`` and ``-to [get_clocks
+  cfg_clk]``), with no hold check. At the slow corner the bounds are 231.9 ps
+  to ``clk`` and 445.6 ps to ``cfg_clk``.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
 The clock insertion delay to the port registers, early and late at the
-reference register with 5% OCV, and the mean over all port registers, from
-the clock edge at the block's port with a ``BUFx4_ASAP7_75t_R`` driver, in
-ps. The spread of the port registers round the mean (port skew) is the
-sign-off's figure. The top balances its tree to the mean.
+reference register with 5% OCV (the views' insertion table), and the mean
+over all port registers as the sign-off reads it, from the clock edge at the
+block's port with a ``BUFx4_ASAP7_75t_R`` driver, in ps. The spread of the
+port registers round the mean (port skew) is the sign-off's figure. The top
+balances its tree to the mean. Run 034, with release 1.4's mean (run 025)
+beside it:
 
 =======  =======  =====  =====  =====  =========  ===========
-Clock    Corner   Early  Late   Mean   Port skew  Mean in 1.2
+Clock    Corner   Early  Late   Mean   Port skew  Mean in 1.4
 =======  =======  =====  =====  =====  =========  ===========
-clk      slow     280.0  326.2  298.8  14.2       292.5
-clk      typical  209.0  241.7  224.9  7.6        218.8
-clk      fast     167.6  194.3  182.5  7.8        176.9
-cfg_clk  slow     58.5   72.2   64.7   1.9        84.5
-cfg_clk  typical  42.8   52.2   47.1   1.6        62.0
-cfg_clk  fast     34.2   41.4   37.6   1.4        49.6
+clk      slow     269.4  315.2  300.9  23.0       298.8
+clk      typical  212.0  244.6  229.6  15.2       224.9
+clk      fast     167.8  193.8  188.5  10.5       182.5
+cfg_clk  slow     57.8   71.1   65.1   2.0        64.7
+cfg_clk  typical  41.8   50.9   47.5   2.3        47.1
+cfg_clk  fast     33.2   40.0   37.9   2.5        37.6
 =======  =======  =====  =====  =====  =========  ===========
 
-``clk``'s mean is 5.7 to 6.4 ps later than in releases 1.1 and 1.2 and
-``cfg_clk``'s 12.0 to 19.8 ps earlier, back within 0.3 ps of release 1.0's
-(64.4, 46.9 and 37.4 ps), because the tree builder gave the register port
-two levels of buffers again. A top balanced for 1.2 must rebalance both
-clocks to the means above. Until it does, the block's inputs on ``clk`` lose
-up to 6.4 ps of hold and its outputs as much of setup, while its register
-port inputs lose up to 19.8 ps of their 2.5 ns for setup and its register
-outputs as much of hold at the top. Port skew on ``clk`` rose from 8.7 to 14.2 ps at the slow
+``clk``'s mean is 2.1 to 6.0 ps later than in release 1.4 and ``cfg_clk``'s
+within 0.4 ps of it. The tree was built again with clusters of up to 30 um
+(specification, section Clock tree), seven levels deep, and its insertion to
+the latest clock pin is 348.7 ps at the slow corner (layout report). A top
+balanced for 1.4 must rebalance ``clk`` to the means above; until it does,
+the block's inputs on ``clk`` lose up to 6.0 ps of hold and its outputs as
+much of setup. Port skew on ``clk`` rose from 14.2 to 23.0 ps at the slow
 corner, within the sign-off's 40.7 ps.
 
 Port timing
@@ -242,40 +275,38 @@ timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 Every path from an input port and to an output port keeps at least 8 ps of
 hold slack at the fast corner, so that the block's hold holds inside the
 top's flat timing, which can read 4 to 6 ps worse than the block alone. In
-run 023 the layout report read 17.2 ps at ``s_axis_tdata[35]``, and the
-sign-off kept 10.4 ps on the block's own paths.
+run 034 the layout report read 24.4 ps at ``scan_in[1]``, and the sign-off
+kept 10.5 ps on the block's own paths.
 
-The table gives each port group's worst slack in release 1.3 against its
-budget, with the change from release 1.2 in brackets, at each corner, as the
+The table gives each port group's worst slack in release 1.7 against its
+budget, with the change from release 1.4 in brackets, at each corner, as the
 routed block times it on the flow's extraction in the views check
-(``scripts/compare_views.py`` on runs 021 and 023). The register port and
-scan groups are timed in ``func``. Most of the change comes from the new
-placement and clock tree. ``s_axis_tready``'s setup, now the tightest
-output, runs from the core reset synchronizer through a deeper reset
-buffer tree and two hold buffers that the port hold repair put ahead of the
-pin. It keeps 63.4 ps at the slow corner (94.3 ps on the sign-off's
-extraction).
+(``scripts/compare_views.py`` on run 034's views check; release 1.4's figures
+are those of run 025). The register port and scan groups are timed in
+``func``. The change comes from the new placement and clock tree, and for the
+resets from the bound of each clock. The tightest port group at the slow
+corner is now ``m_axis_tready``'s setup, 41.7 ps.
 
 ================  =====  ================  ================  ================
 Port group        Check  Slow, ps          Typical, ps       Fast, ps
 ================  =====  ================  ================  ================
-stream inputs     setup  43.2 (-2.2)       168.8 (+0.6)      233.6 (-2.7)
-stream inputs     hold   61.9 (-18.7)      34.3 (-10.8)      17.2 (-9.4)
-s_axis_tready     setup  63.4 (-167.1)     199.0 (-97.2)     267.6 (-70.6)
-s_axis_tready     hold   173.0 (+56.1)     110.8 (+39.4)     74.3 (+20.1)
-stream outputs    setup  134.8 (-45.0)     244.2 (-20.0)     298.1 (-13.4)
-stream outputs    hold   114.7 (+15.7)     75.4 (+18.2)      51.2 (+9.6)
-m_axis_tready     setup  65.6 (+3.5)       167.9 (+6.6)      216.6 (+0.0)
-m_axis_tready     hold   63.3 (-2.0)       40.0 (-7.1)       25.4 (-8.9)
-register inputs   setup  2133.7 (+10.8)    2205.7 (+8.7)     2243.9 (+9.3)
-register inputs   hold   69.1 (+2.7)       40.5 (+2.7)       26.8 (+2.0)
-register outputs  setup  2141.7 (-3.8)     2212.1 (-1.6)     2251.3 (-0.6)
-register outputs  hold   121.5 (-4.5)      78.1 (-2.5)       53.2 (-0.4)
-resets            setup  377.3 (-12.1)     417.7 (-8.7)      439.4 (-6.6)
-scan inputs       setup  150.5 (-13.7)     244.5 (-3.2)      293.0 (-4.2)
-scan inputs       hold   72.3 (+1.5)       47.2 (+4.4)       25.1 (-0.1)
-scan outputs      setup  180.4 (-53.3)     283.8 (-18.7)     332.1 (-19.7)
-scan outputs      hold   89.0 (-4.5)       63.1 (+18.7)      40.0 (+9.0)
+stream inputs     setup  108.2 (+65.0)     205.8 (+37.0)     266.5 (+32.9)
+stream inputs     hold   80.1 (+18.3)      53.8 (+19.5)      25.5 (+8.3)
+s_axis_tready     setup  138.8 (+75.6)     244.6 (+45.7)     292.0 (+24.5)
+s_axis_tready     hold   172.3 (-0.7)      106.0 (-4.8)      78.6 (+4.3)
+stream outputs    setup  119.9 (-14.7)     218.7 (-25.4)     266.1 (-31.9)
+stream outputs    hold   102.0 (-12.7)     57.1 (-18.3)      41.6 (-9.6)
+m_axis_tready     setup  41.7 (-23.9)      145.0 (-22.9)     209.7 (-6.9)
+m_axis_tready     hold   57.4 (-5.9)       45.3 (+5.3)       27.5 (+2.1)
+register inputs   setup  2126.2 (-7.5)     2199.9 (-5.8)     2240.4 (-3.5)
+register inputs   hold   63.8 (-5.3)       39.6 (-0.9)       24.6 (-2.2)
+register outputs  setup  2124.5 (-17.2)    2199.7 (-12.4)    2242.4 (-8.9)
+register outputs  hold   122.3 (+0.7)      79.6 (+1.4)       55.2 (+1.9)
+resets            setup  456.5 (+79.3)     471.7 (+54.1)     477.9 (+38.5)
+scan inputs       setup  162.4 (+11.9)     244.1 (-0.4)      296.9 (+3.9)
+scan inputs       hold   75.6 (+3.3)       44.6 (-2.3)       24.4 (-0.7)
+scan outputs      setup  218.0 (+38.1)     306.0 (+22.5)     344.9 (+13.0)
+scan outputs      hold   98.5 (+9.5)       55.0 (-8.1)       39.9 (-0.1)
 ================  =====  ================  ================  ================
 
 Scan
@@ -286,32 +317,33 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each flop passes its
 inverted output on, so a chain of odd length returns the pattern inverted.
 
 =====  =========  ===========  ===========
-Chain  Clock      Flops, 1.2   Flops, 1.3
+Chain  Clock      Flops, 1.4   Flops, 1.7
 =====  =========  ===========  ===========
-0      clk        2,181        2,182
+0      clk        2,182        2,182
 1      clk        2,182        2,182
-2      clk        2,182        2,182
+2      clk        2,182        2,183
 3      clk        2,182        2,182
-4      clk        2,183        2,182
-5      clk        2,183        2,183
-6      clk        2,183        2,183
-7      cfg_clk    73           73
+4      clk        2,182        2,183
+5      clk        2,183        2,184
+6      clk        2,184        2,183
+7      cfg_clk    73           74
 =====  =========  ===========  ===========
 
-Release 1.3 stitches the same 15,349 flops again by location, so every
-chain's order differs from release 1.2's and no tester pattern of an earlier
-release fits. The 92 spare flops are in no chain.
+Release 1.7 stitches its 15,353 flops again by location, the register port's
+new request flop in chain 7 among them, so every chain's order differs from
+release 1.4's and no tester pattern of an earlier release fits. The 92 spare
+flops are in no chain.
 
 Chain 7 holds the register port's flops, so no chain mixes clocks and none
 ends on a synchronizer's first stage. The scan shift check shifts a pattern
-through every chain of the final netlist in simulation. Release 1.4 adds
-``spare_29_sdfh_1`` to chain 6, which then holds 2,184 flops.
+through every chain of the final netlist in simulation.
 
 Test
 ----
 
-Release 1.5's patterns are for release 1.4's layout. The tester, or the top's
-test controller, drives the block's own ports as the specification's section
+Each grade of release 1.7 has its own patterns, for its own layout. The
+tester, or the top's test controller, drives the block's own ports as the
+specification's section
 Release 1.5: manufacturing test gives, in a 10 ns cycle:
 
 ==========================  ===================================================
@@ -335,20 +367,21 @@ outputs
 The patterns assume that nothing but the tester moves these ports during a
 pattern, that ``scan_en`` reaches the block's pin within the dead cycle (inside
 the block it reaches every scan flop and clock gate by 0.5 ns at the slow
-corner, run 026), and that the clocks reach the pins with the block's own insertion
+corner, run 034), and that the clocks reach the pins with the block's own insertion
 delay and no extra gating at the top. The stream and register-port inputs can
 take any value, because no expected bit depends on them. The macros' contents
 do not matter either: every bit that depends on them is masked.
 
 The baseband carries four instances. With eight scan inputs and outputs of
 its own for each instance, and ``scan_en`` and the clocks shared, the four
-take the same patterns at once, in 27.3 ms at 100 MHz (run 026). With
-shared scan ports they are tested in turn, in 109.3 ms. The chain table gives
-every cell's inversion, so a failing bit at ``scan_out`` names its cell. The
-patterns test stuck-at faults only (1.5 release note, section Coverage).
-``make atpg ECO=switch`` writes the STIL file, the chain table and the
-coverage report into ``build/switch/flow/dft``; the 1.5 release note gives
-the STIL file's digest.
+take the same patterns at once, in 29.6 ms at 100 MHz (run 034; 27.4 ms in
+the fast grade). With shared scan ports they are tested in turn, in 118.4 ms.
+The chain table gives every cell's inversion, so a failing bit at
+``scan_out`` names its cell. The patterns test stuck-at faults only (1.7
+release note, section Test views). ``make atpg`` writes the STIL file, the
+chain table and the coverage report into ``build/flow/dft`` (``make atpg
+GRADE=fast`` into ``build/fast/flow/dft``); the 1.7 release note gives the
+STIL files' digests.
 
 Power
 -----
@@ -359,19 +392,19 @@ x = 10.56 + 10.8k um (k = 0 to 30). The top's grid joins them with M9 straps
 of the same pitch and offsets running over the block, or with bumps on them.
 The block uses M8 and M9 for its own grid, so the top can't join it on M8.
 
-The block draws 66.5 mW on the bench's workload at the typical corner (run
-023), 266 mW for the four copies, against 66.3 mW in releases 1.1 and 1.2.
+The block draws 66.8 mW on the bench's workload at the typical corner (run
+034), 267 mW for the four copies, against 66.5 mW in release 1.4.
 46 mW of it is the macros' counted power (5 mW for each 256x64 and 1 mW for
 the 32x46) and 6.4 mW their own timing views' power, both estimates. The
 spare cells add 0.63 uW of leakage. In release 1.0 the block drew 101.5 mW,
 and the specification's section Power gives both by unit.
 
-The block's own static drop in run 023 was 0.50% (``VDD``, at the east end's
-outer bank) and 0.48% (``VSS``), fed over its M9 pin shapes as ideal
-supplies, against 0.59% in release 1.2. Of the 3% limit, 2.5% is left for the
-top's grid down to those pins. The figure rests on the macros' counted power
-and is an estimate. The supply pins and grid are those of release 1.2, and
-the top must run its drop analysis again with 1.3's power map.
+The block's own static drop in run 034 was 0.61% (``VDD``) and 0.63%
+(``VSS``), fed over its M9 pin shapes as ideal supplies, against 0.50% and
+0.48% in release 1.4. Of the 3% limit, 2.3% is left for the top's grid down
+to those pins. The figure rests on the macros' counted power and is an
+estimate. The supply pins and grid are those of release 1.2, and the top must
+run its drop analysis again with 1.7's power map.
 
 Layout standing
 ---------------
@@ -381,8 +414,8 @@ passed with no violation outside the rules that stock ASAP7 blocks break
 too, which it does not judge, and LVS was clean. The two memory macros are
 black boxes with no layout of their own in the GDS, taken as their LEF pins,
 so the top's DRC and LVS treat them the same way. The DRC reads a sample of
-63 of the die's 315 windows. Seven draws on release 1.3's layout were clean
-and read 186 windows between them, but the whole die was not checked.
+63 of the die's 315 windows, and only that sample was drawn on release 1.7's
+layouts, so the whole die was not checked.
 
 Spare cells
 -----------
@@ -422,15 +455,15 @@ Configuration rules
   (``pilot``), so software that configures more DMRS symbols than the block
   supports sees it there. Release 1.1 took such beats as ``dmrs2``.
 
-The 1474.56 MHz grade (release 1.6)
------------------------------------
+The 1474.56 MHz grade
+---------------------
 
-Release 1.6 is a second grade of the block, for a carrier of 32 layers: release 1.4's function,
+The fast grade (release 1.6, and in release 1.7 a new base layout with the mended register
+port) is a second grade of the block, for a carrier of 32 layers: the base grade's function,
 ports, register map, outline, pin positions and pin order at 1474.56 MHz (678.168 ps), in a
 base layout of its own. A baseband floorplan takes either grade in the same place. Everything
-above holds for the fast grade too, except what this section gives. Figures are from run 029,
-whose final DEF, netlist and GDS release run 031 rebuilt byte for byte and signed off; the base
-grade's are release 1.4's.
+above holds for the fast grade too, except what this section gives. Figures are release 1.7's,
+from run 034, for both grades.
 
 Views
 ~~~~~
@@ -457,15 +490,15 @@ stream port budgets        unchanged: inputs up to 370 ps after the edge, output
                            before the next, at the block's pins, so the top's wires and the
                            neighbours' clock-to-output keep the figures they have at 1228.8 MHz
                            in a period 135.6 ps shorter
-clock tree                 balance ``clk`` to the grade's insertion table (within 6.2 ps of the
-                           base grade's means) and ``cfg_clk`` to its own, which is 24.5 to
-                           41.7 ps later than the base grade's
-power                      79.5 mW for each instance on the workload, 318 mW for four, against
-                           66.5 mW and 266 mW; at most 96 mW, the base grade's energy per RE
-supply and drop            the same pins and grid; the block's own static drop 0.60% (VDD) and
-                           0.61% (VSS), so 2.4% of the 3% is left for the top's grid
+clock tree                 balance ``clk`` to the grade's insertion table (within 1.3 ps of the
+                           base grade's means) and ``cfg_clk`` to its own, which is 20.8 to
+                           36.1 ps later than the base grade's
+power                      80.1 mW for each instance on the workload, 320 mW for four, against
+                           66.8 mW and 267 mW; at most 96 mW, the base grade's energy per RE
+supply and drop            the same pins and grid; the block's own static drop 0.69% (VDD) and
+                           0.71% (VSS), so 2.3% of the 3% is left for the top's grid
 test                       the grade's own STIL file, chain table and coverage report from
-                           ``make atpg GRADE=fast`` (run 029 record), 28.3 ms at
+                           ``make atpg GRADE=fast`` (run 034 record), 27.4 ms at
                            100 MHz for one instance or four in parallel
 =========================  =====================================================================
 
@@ -475,58 +508,58 @@ base grade, with the base grade's mean beside it:
 =======  =======  =====  =====  =====  ==================
 Clock    Corner   Early  Late   Mean   Mean, base grade
 =======  =======  =====  =====  =====  ==================
-clk      slow     268.8  313.6  292.6  298.8
-clk      typical  206.8  239.9  221.9  224.9
-clk      fast     170.3  196.8  181.2  182.5
-cfg_clk  slow     93.5   113.3  106.4  64.7
-cfg_clk  typical  68.2   81.9   77.9   47.1
-cfg_clk  fast     53.9   64.4   62.1   37.6
+clk      slow     268.7  312.3  299.6  300.9
+clk      typical  203.9  235.2  228.6  229.6
+clk      fast     169.1  195.6  187.9  188.5
+cfg_clk  slow     89.5   108.3  101.2  65.1
+cfg_clk  typical  65.6   78.5   73.9   47.5
+cfg_clk  fast     52.6   62.5   58.7   37.9
 =======  =======  =====  =====  =====  ==================
 
-Port skew of ``clk`` at the slow corner is 10.5 ps, within the sign-off's 33.9 ps, and the
-clock slew at the typical corner 36.7 ps, within 60 ps.
+Port skew of ``clk`` at the slow corner is 11.7 ps, within the sign-off's 33.9 ps, and the
+clock slew at the typical corner 35.2 ps, within 60 ps.
 
 Port timing
 ~~~~~~~~~~~
 
 Each port group's worst slack in the fast grade against its budget, with the base grade's
-(release 1.4) beside it, at each corner, on the flow's extraction in the views checks
-(``scripts/compare_views.py`` on the two grades' views checks), the fast grade's figure first
-and the base grade's in brackets. Budgets are the same in
-both grades, but the fast grade's period is 678.168 ps, so the setup slack of a stream port is
-what is left of a shorter cycle. The register and scan groups are timed in ``func``.
+beside it, at each corner, on the flow's extraction in the views checks of run 034
+(``scripts/compare_views.py``), the fast grade's figure first and the base grade's in brackets.
+Budgets are the same in both grades, but the fast grade's period is 678.168 ps, so the setup
+slack of a stream port is what is left of a shorter cycle. The register and scan groups are
+timed in ``func``.
 
 ================  =====  ================  ================  ================
 Port group        Check  Slow, ps          Typical, ps       Fast, ps
 ================  =====  ================  ================  ================
-stream inputs     setup  10.6 (43.2)       92.1 (168.8)      136.2 (233.6)
-stream inputs     hold   77.7 (61.8)       46.0 (34.3)       29.8 (17.2)
-s_axis_tready     setup  97.2 (63.2)       166.1 (198.9)     204.5 (267.5)
-s_axis_tready     hold   116.6 (173.0)     73.9 (110.8)      49.9 (74.3)
-stream outputs    setup  80.4 (134.6)      156.2 (244.1)     195.9 (298.0)
-stream outputs    hold   100.7 (114.7)     61.6 (75.4)       37.4 (51.2)
-m_axis_tready     setup  12.6 (65.6)       91.2 (167.9)      128.6 (216.6)
-m_axis_tready     hold   54.2 (63.3)       42.4 (40.0)       32.7 (25.4)
-register inputs   setup  2088.3 (2133.8)   2173.5 (2205.8)   2218.6 (2243.9)
-register inputs   hold   68.2 (69.1)       39.4 (40.5)       24.2 (26.8)
-register outputs  setup  2147.4 (2141.7)   2216.5 (2212.1)   2256.8 (2251.3)
-register outputs  hold   130.7 (121.6)     84.2 (78.2)       57.8 (53.3)
-resets            setup  428.0 (377.2)     451.5 (417.6)     464.0 (439.4)
-scan inputs       setup  5.6 (150.5)       100.0 (244.5)     150.1 (293.0)
-scan inputs       hold   100.4 (72.3)      58.6 (46.9)       34.9 (25.1)
-scan outputs      setup  112.2 (179.9)     185.4 (283.5)     227.1 (331.9)
-scan outputs      hold   84.7 (89.0)       49.3 (63.1)       28.9 (40.0)
+stream inputs     setup  16.2 (108.2)      106.8 (205.8)     144.5 (266.5)
+stream inputs     hold   79.6 (80.1)       46.9 (53.8)       31.1 (25.5)
+s_axis_tready     setup  74.0 (138.8)      146.6 (244.6)     189.3 (292.0)
+s_axis_tready     hold   146.1 (172.3)     99.0 (106.0)      67.2 (78.6)
+stream outputs    setup  67.5 (119.9)      138.9 (218.7)     182.6 (266.1)
+stream outputs    hold   101.0 (102.0)     66.4 (57.1)       41.6 (41.6)
+m_axis_tready     setup  22.7 (41.7)       102.3 (145.0)     133.2 (209.7)
+m_axis_tready     hold   48.6 (57.4)       31.2 (45.3)       25.8 (27.5)
+register inputs   setup  2109.8 (2126.2)   2188.7 (2199.9)   2231.7 (2240.4)
+register inputs   hold   61.7 (63.8)       36.7 (39.6)       24.9 (24.6)
+register outputs  setup  2127.1 (2124.5)   2202.4 (2199.7)   2249.1 (2242.4)
+register outputs  hold   122.7 (122.3)     79.2 (79.6)       53.3 (55.2)
+resets            setup  487.1 (456.5)     490.7 (471.7)     491.7 (477.9)
+scan inputs       setup  13.1 (162.4)      106.7 (244.1)     152.5 (296.9)
+scan inputs       hold   86.7 (75.6)       50.6 (44.6)       30.5 (24.4)
+scan outputs      setup  122.2 (218.0)     188.4 (306.0)     228.2 (344.9)
+scan outputs      hold   85.0 (98.5)       54.6 (55.0)       32.3 (39.9)
 ================  =====  ================  ================  ================
 
-The tightest ports at the slow corner are the scan inputs in ``func`` (5.6 ps, the block's worst
-setup path at sign-off, +5.5 ps), the stream inputs (10.6 ps) and ``m_axis_tready`` (12.6 ps).
-A top that cannot hold the 370 ps input budget at 678.168 ps has no margin to borrow there. The
-views check compared all 332 ports at each corner within 0.92 ps of the routed block's own
-timing. The layout report kept at least 24.2 ps of port hold at the fast corner in both modes
-(``cfg_we``).
+The tightest ports at the slow corner are the scan inputs in ``func`` (13.1 ps; at sign-off the
+block's worst setup path, +10.9 ps, runs from ``scan_in[2]``), the stream inputs (16.2 ps) and
+``m_axis_tready`` (22.7 ps). A top that cannot hold the 370 ps input budget at 678.168 ps has no
+margin to borrow there. The views check compared all 332 ports at each corner within 1.11 ps of
+the routed block's own timing. The layout report kept at least 24.9 ps of port hold at the fast
+corner in both modes (``cfg_wdata[21]``).
 
 Layout standing
 ~~~~~~~~~~~~~~~
 
-The grade's sign-off DRC reads 63 of the die's 315 windows, as the base grade's does; seeded
-draws on idle cores read more (README, Status), and the whole die was not checked.
+The grade's sign-off DRC reads 63 of the die's 315 windows, as the base grade's does, and only
+that sample was drawn on release 1.7's layout, so the whole die was not checked.

@@ -865,9 +865,13 @@ buffer, so it is fed from the net one level above that leaf's input, which
 keeps the macro pin's clock close to that of the flops around it. Each of
 the eleven macro clock pins has its own gate and branch, and the stage stops
 if a macro pin is not driven by a gate of its own. Clock-gate rows hang on the
-tree like flops. In release 1.1 the routed tree reaches its latest clock
-pin 322 ps after the clock port and has 34 ps of skew at the slow corner
-(run 019).
+tree like flops. The builder groups sinks in clusters of up to 30 um across
+in the 1228.8 MHz grade and 20 um in the 1474.56 MHz grade; at 20 um the
+1228.8 MHz grade's tree needs ten levels and passes the layout report's 400 ps
+insertion limit. In release 1.7 the 1228.8 MHz grade's routed tree has seven
+levels and reaches its latest clock pin 348.7 ps after the clock port, with
+77.8 ps of latency spread at the slow corner; the 1474.56 MHz grade's has
+eight levels and 342.8 ps (run 034, layout report).
 
 Timing budget
 -------------
