@@ -16,7 +16,9 @@ on, a row may be the 1474.56 MHz grade (``GRADE=fast``), judged by
 sign-off's lock, slack, electrical and power checks. Runs 030 and 031 are release runs over all
 three layouts: run 030's row gives release 1.3's figures, since its sign-off of the fast grade
 was cut off, and run 031's gives the fast grade's. Run 032 rebuilt the fast grade alone and ran
-its release bar, which run 031 had lost when the machine was shut down.
+its release bar, which run 031 had lost when the machine was shut down. Runs 033 and 034 are
+release 1.7's two new base layouts; their rows give the 1228.8 MHz grade, and their records
+the fast grade's figures.
 
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 Run  Topic                               Stage         WNS    TNS    Hold   Overflow  DRC  Area
@@ -53,6 +55,8 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 030  `Release 1.6 run cut off`_          sign-off      +28.2  0      +10.4  0         0    17023
 031  `Release 1.6`_                      sign-off      +5.5   0      +10.2  0         0    17111
 032  `Release 1.6 fast grade bar`_       sign-off      +5.5   0      +10.2  0         0    17111
+033  `Register port layouts`_            sign-off      +27.7  0      +10.5  0         0    16914
+034  `Release 1.7`_                      sign-off      +27.7  0      +10.5  0         0    16914
 ===  ==================================  ============  =====  =====  =====  ========  ===  =======
 
 .. _First placement: 001-first-placement.rst
@@ -87,3 +91,5 @@ Run  Topic                               Stage         WNS    TNS    Hold   Over
 .. _Release 1.6 run cut off: 030-release-1.6-cut.rst
 .. _Release 1.6: 031-release-1.6.rst
 .. _Release 1.6 fast grade bar: 032-release-1.6-fast-bar.rst
+.. _Register port layouts: 033-register-port-layouts.rst
+.. _Release 1.7: 034-release-1.7.rst

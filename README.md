@@ -13,7 +13,9 @@ that a later fix can be made in the metal and via layers alone. Release 1.4 is
 such a fix, and release 1.5 adds stuck-at test patterns for release 1.4's
 layout, which it leaves unchanged. Release 1.6 is a second speed grade: release
 1.4's function at 1474.56 MHz, for a carrier of 32 layers, in the same outline
-and pins and a base layout of its own (`GRADE=fast`).
+and pins and a base layout of its own (`GRADE=fast`). Release 1.7 mends the
+register port's handshake under a core reset, in new base layouts of both
+grades.
 
 ![Placed and routed tabora_rcb, cells coloured by unit](doc/layout.png)
 
@@ -24,37 +26,40 @@ spare group. Lane 0's four accumulation banks sit at the west end of the south
 edge and lane 1's at the east end, with the reference store and the
 tracking-state register file in the centre. The stream pins are in the middle of the north and south edges,
 the clock and register pins on the west edge. Picture made by
-`flow/pictures.tcl` from run 023 (release 1.3), and `doc/layout_routed.png`
+`flow/pictures.tcl` from run 034 (release 1.7), and `doc/layout_routed.png`
 shows the same layout with its routing.
 
 | Unit | Colour | Cells coloured |
 |---|---|---|
 | `u_in` | yellow | 882 |
-| `u_table` | orange | 1,848 |
+| `u_table` | orange | 1,849 |
 | `u_phasor` | magenta | 1,538 |
 | `u_cmul` | pink | 919 |
 | `u_corr` | red | 1,972 |
-| `u_drift` | cyan | 1,313 |
+| `u_drift` | cyan | 1,312 |
 | `u_acc0` | green | 1,714 |
 | `u_acc1` | lime | 1,581 |
 | `u_out` | blue | 3,078 |
-| `u_regport` | turquoise | 113 |
+| `u_regport` | turquoise | 116 |
 | spare groups | white ring | 46 groups of 27 cells |
 
 ## Releases
 
 Each release builds from the commit that was signed off with `make signoff`, which rebuilds
-every stage from a clean checkout and runs the sign-off and the project's own checks. At
-release 1.2's commit it builds release 1.1's layout first and then the ECO on it, as that
-commit's README says. The documents that describe a release are those of a later commit, named
-in the Documents column; for releases 1.3 to 1.6 they are those of this tree.
+every stage from a clean checkout and runs the sign-off and the project's own checks. The
+documents that describe a release are those of a later commit, named in the Documents column;
+for releases 1.3 to 1.7 they are those of this tree.
 
-From release 1.4's commit and this tree, `make` builds release 1.3; `make TARGET ECO=switch`
-builds release 1.3, checks its digests, applies the patches in `eco/` to a copy and makes the
-metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switch` writes release
-1.5's test patterns for it. From release 1.6's commit, `make TARGET GRADE=fast` builds the
-1474.56 MHz grade in `build/fast/`, and `make signoff` signs off all three layouts (releases 1.3,
-1.4 and 1.6) and checks both grades' patterns.
+From this tree, `make TARGET` builds release 1.7's 1228.8 MHz grade in `build/flow/` and `make
+TARGET GRADE=fast` its 1474.56 MHz grade in `build/fast/`, both from the patched copy of the
+sources (`rtl/` with the patches in `eco/`, in `build/switch/src`), and `make signoff` signs off
+both with their patterns. Earlier releases build from their own commits. At release 1.6's
+commit `009fd6c`, `make` builds release 1.3, `make TARGET ECO=switch` checks its digests and
+makes the metal-only ECO of release 1.4 on it, `make atpg ECO=switch` writes release 1.5's
+patterns, and `make TARGET GRADE=fast` builds release 1.6. The metal-only ECO's stages
+(`flow/switch_*.tcl`), scripts (`scripts/check_base.py`, `scripts/splice_routes.py`), used spares
+(`eco/spares_used.txt`) and configuration (`signoff/tabora_rcb_switch.toml`) stay in this tree
+outside the build and CI, and run at that commit.
 
 | Release | Built and signed off | Run | Documents | What it is |
 |---|---|---|---|---|
@@ -65,14 +70,49 @@ metal-only ECO on the rebuilt layout, which is release 1.4; `make atpg ECO=switc
 | 1.4 | `0228a16` | 025 | this tree | pilot check switch as a metal-only ECO on release 1.3, with its spare cells |
 | 1.5 | `0fd6623` | 026, 027 | this tree | stuck-at test patterns for release 1.4's layout, which is unchanged |
 | 1.6 | `009fd6c` | 031, 032 | this tree | the 1474.56 MHz grade of release 1.4's function, a base layout of its own with its patterns |
+| 1.7 | `76ff525` | 034 | this tree | the register port's handshake under a core reset mended, in new base layouts of both grades with their patterns |
 
-The release notes in `doc/` (Tabora-RCB 1.0 to 1.6 release notes) say what each
+The release notes in `doc/` (Tabora-RCB 1.0 to 1.7 release notes) say what each
 holds. The 1.3 release note gives the SHA-256 digests of its final DEF, netlist and GDS, which
 the metal-only ECO of release 1.4 matches before it starts; the 1.4 release note gives release
 1.4's digests and the masks that changed, the 1.5 release note the test views, their
-digests and the coverage, and the 1.6 release note the fast grade's digests and test views.
+digests and the coverage, the 1.6 release note the fast grade's digests and test views, and the
+1.7 release note both grades' digests and test views.
 
 ## Targets and results
+
+### Release 1.7
+
+Figures from run 034 (Runs, Release 1.7): in a fresh clone of the release commit `76ff525` with
+an empty build folder, `make signoff-layout RUN=034 SIGNOFF_ARGS=--record` for each grade gave
+SIGNOFF PASS and every project check passed; `signoff run --release` then passed on both with
+nothing open. The Tabora-RCB 1.7 release note gives both grades' figures against releases 1.4
+and 1.6, their digests and test views, and the integration notes their port timing and clock
+insertion. The tables after this one are release 1.4's and 1.6's, whose targets release 1.7
+keeps.
+
+| Target | Required | 1228.8 MHz | 1474.56 MHz | Source |
+|---|---|---|---|---|
+| Core clock, SS with 5% OCV | 813.8 ps; 678.168 ps | setup +27.7 ps | setup +10.9 ps, on `scan_in[2]` in `func` | run 034 |
+| Hold, FF | at least 0, 10 ps kept inside | +10.5 ps | +11.4 ps | run 034 |
+| Hold at the ports, FF | at least 8 ps | +24.4 ps | +24.9 ps | layout report, run 034 |
+| Context register file loop | slack at least 0, no exception | +39.2 ps (SS), +12.1 ps (FF) | +19.1, +13.0 ps | loop report, run 034 |
+| Register port under a core reset | the rules of the specification's section Resets | all bench runs pass, `core_reset` among them | the same bench | run 034 |
+| Estimate hold, throughput | at most 64 cycles; 2 RE per cycle | 59; 2.000 | 59; 2.000 | run 034 |
+| Cells | about 50,000 | 44,569 after synthesis, 61,429 placed | 44,527, 63,146 | run 034 |
+| SLVT share | at most 35% | 7.5% | 12.7% | threshold report, run 034 |
+| Static IR drop | at most 3% per rail | 0.61% (VDD), 0.63% (VSS) | 0.69%, 0.71% | run 034 |
+| Clock slew at TT | at most 60 ps | 35.9 ps | 35.2 ps | run 034 |
+| Power on the workload | at most 80 mW; 96 mW | 66.79 mW | 80.10 mW | run 034 |
+| DRC, LVS | clean | 0 on the sampled windows, LVS clean | the same | run 034 |
+| Hand-off views | match the block's timing | every port within 0.88 ps | within 1.11 ps | views check, run 034 |
+| Stuck-at test coverage | at least 95%, internal | 95.82%, 1,351 patterns, 29.6 ms | 95.00%, 1,249 patterns, 27.4 ms | `make atpg`, run 034 |
+
+Power by unit in run 034 (`scripts/power_by_unit.py`): standard cells 14.38 mW (fast grade
+17.58), clock tree 3.33 mW (4.33), the macros' timing views 6.41 mW (7.32), their counted
+figure 46.00 mW (55.20), total 66.79 mW (80.10).
+
+### Release 1.4 and the 1474.56 MHz grade of release 1.6
 
 Figures are release 1.4's, from run 025 (Runs, Release 1.4): `make signoff RUN=025` in a fresh
 clone of commit `0228a16` with an empty build folder, which rebuilt release 1.3, made the
@@ -172,6 +212,28 @@ the standard cells draw 17.10 mW (release 1.4: 14.13), the clock tree 4.13 mW (3
 macros' timing views 7.24 mW (6.36) and their counted figure 55.20 mW (46.00).
 
 ## Status
+
+**Released as 1.7 and signed off.** Run 034 gave SIGNOFF PASS from a clean checkout of commit
+`76ff525` on `signoff/tabora_rcb.toml` and `signoff/tabora_rcb_fast.toml`, every project check
+passed on both layouts, and `signoff run --release` passed on both with nothing open. The
+register port now keeps the rule of the specification's section Resets for a register access
+during a core reset; the bench's `core_reset` run checks it, and failed 845 checks on release
+1.6's RTL.
+
+- The fast grade's internal test coverage is 95.001%, just over its 95% bar, because the routed
+  repair's hold buffers ahead of the macro inputs are untestable (6,714 macro-input AU faults,
+  2,438 in release 1.6).
+- Margins: the fast grade keeps +10.9 ps of setup at sign-off; the base grade's tightest port
+  group is `m_axis_tready` at 41.7 ps.
+- The fault `regport_ack_sync` passes every bench run and is a listed miss; a `rst_n` falling
+  within about 500 ps of the `cfg_clk` edge that raises `cfg_ack` may count as after it. The
+  Tabora-RCB verification note and the 1.7 release note list both.
+- DRC read only the sign-off's sample of 63 of 315 windows on each new layout; the whole die was
+  not checked. The macros remain estimates.
+- CI was started from a fresh clone of `6d4e0fe` (the release commit with run 034's rows and
+  document changes) beside the release bars, and had not ended when this status was written, so
+  CI has not been seen to pass at release 1.7.
+- `signoff/pending` is empty.
 
 **Released as 1.6 and signed off.** Run 031 gave SIGNOFF PASS from a clean checkout of commit
 `009fd6c` on all three configurations: release 1.3 and release 1.4 rebuilt to their release
@@ -340,10 +402,10 @@ Other targets:
 | `make loop-report-demo`, `make layout-report-demo`, `make views-check-demo` | feed those checks a bad input, which each must reject |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-demo` | the floorplan, chain and spare check, and its bad inputs |
-| `make TARGET ECO=switch` | the same target for release 1.4, from the patched copy and the metal-only ECO on release 1.3's rebuilt layout |
+| `make TARGET ECO=switch` | at release 1.6's commit `009fd6c` only: the same target for release 1.4, from the patched copy and the metal-only ECO on release 1.3's rebuilt layout |
 | `make switch-source` | applies the patches in `eco/` to a copy of the sources in `build/switch/src` |
-| `make base-check-demo ECO=switch`, `make switch-edit-demo ECO=switch`, `make splice-demo ECO=switch` | hand the ECO a changed base DEF, a tapped net on a held layer and wiring of an unchanged net, which each must stop |
-| `make atpg ECO=switch` | release 1.5's test model, stuck-at patterns, STIL file, chain table and coverage for release 1.4's netlist |
+| `make base-check-demo ECO=switch`, `make switch-edit-demo ECO=switch`, `make splice-demo ECO=switch` | at release 1.6's commit only: hand the ECO a changed base DEF, a tapped net on a held layer and wiring of an unchanged net, which each must stop |
+| `make atpg ECO=switch` | at release 1.6's commit only: release 1.5's test model, stuck-at patterns, STIL file, chain table and coverage for release 1.4's netlist |
 | `make TARGET GRADE=fast` | the same target for the 1474.56 MHz grade, in `build/fast/`: `make atpg GRADE=fast` writes its patterns, `make drc-windows GRADE=fast` tallies the DRC windows its runs read |
 | `make fast-source GRADE=fast`, `make fast-source-demo GRADE=fast` | writes the grade's copy of the sources with the diffs in `fast/`, and hands the step a diff that edits the bench, which it must refuse |
 | `make endpoint-classes CLASS_STAGE=STAGE` | setup slack at a saved stage by unit and path class (the fast grade's baseline) |
